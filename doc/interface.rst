@@ -1,0 +1,384 @@
+Interface
+=========
+
+This is what an integrator and a testbench see of ``baguala_fec``: its ports,
+the transfers on them, the register ring and what each reset does. The
+algorithms behind the outputs are in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_demod``
+     - in
+     -
+     - demodulator clock, 65.536 MHz
+   * - ``demod_rst_n``
+     - in
+     - async
+     - reset of the input side, active low
+   * - ``sb_data[31:0]``
+     - in
+     - ``clk_demod``
+     - eight soft values, value k in bits 4k+3 to 4k, value 0 first
+   * - ``sb_valid``
+     - in
+     - ``clk_demod``
+     - a word is present in this cycle
+   * - ``sb_cif_start``
+     - in
+     - ``clk_demod``
+     - the word is the first one sent in its CIF
+   * - ``sb_cu_index[9:0]``
+     - in
+     - ``clk_demod``
+     - CU of the word, 0 to 863
+   * - ``clk_fec``
+     - in
+     -
+     - decoder clock, 87.5 MHz
+   * - ``fec_rst_n``
+     - in
+     - async
+     - reset of the decoder, active low
+   * - ``msc_data[7:0]``
+     - out
+     - ``clk_fec``
+     - audio or data byte
+   * - ``msc_tag[1:0]``
+     - out
+     - ``clk_fec``
+     - subchannel of the byte (its row in the table)
+   * - ``msc_valid``
+     - out
+     - ``clk_fec``
+     - a byte is offered
+   * - ``msc_ready``
+     - in
+     - ``clk_fec``
+     - the sink takes the byte
+   * - ``ts_data[7:0]``
+     - out
+     - ``clk_fec``
+     - transport stream byte
+   * - ``ts_valid``
+     - out
+     - ``clk_fec``
+     - a byte is present in this cycle
+   * - ``ts_start``
+     - out
+     - ``clk_fec``
+     - first byte of a 188-byte packet
+   * - ``ts_error``
+     - out
+     - ``clk_fec``
+     - the packet could not be corrected (on every byte of it)
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, up to 20 MHz
+   * - ``ring_rst_n``
+     - in
+     - async
+     - reset of the register ring, active low
+   * - ``ring_in``
+     - in
+     - ``ring_clk``
+     - serial data from the previous block of the chain
+   * - ``ring_strobe``
+     - in
+     - ``ring_clk``
+     - frame strobe: load and read back instead of shifting
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - serial data to the next block of the chain
+   * - ``scan_en``
+     - in
+     - shift clocks
+     - scan shift enable, 0 in mission mode
+   * - ``test_mode``
+     - in
+     - static
+     - test mode, 0 in mission mode
+   * - ``scan_in[9:0]``
+     - in
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out[9:0]``
+     - out
+     - shift clocks
+     - scan chain outputs
+
+All inputs are sampled and all outputs change on the rising edge of their
+clock. Every output comes straight from a register.
+
+Soft-bit input
+--------------
+
+A word is taken on each rising edge of ``clk_demod`` with ``sb_valid`` high.
+There is no backpressure. A CU is 64 soft values in eight consecutive words
+with the same ``sb_cu_index``; words of other CUs may come between CUs but
+not inside one. CUs of a CIF come in increasing index order. Words of CUs
+that no subchannel selects may be left out. ``sb_cif_start`` marks the first
+word sent in each CIF, whatever its CU index, and at least one word is sent in
+every CIF.
+
+The decoder sustains any input in which every window of n ``clk_demod``
+cycles holds at most 32 + n/40 words of selected CUs. A DAB mode I
+demodulator needs one word every 210 cycles on average. A word that finds the
+input FIFO full is dropped and sets the sticky status ``fifo_overflow``.
+
+Deviations are handled as follows:
+
+* A word whose CU index is lower than the previous word's, without
+  ``sb_cif_start``, starts a CIF and counts a framing error.
+* A CU index above 863, and a ninth or later word of one CU, are dropped and
+  each counts a framing error.
+* A selected CU with fewer than eight words, or none, enters the decoder as
+  64 erasures and counts one erased CU. The CUs of a CIF that are still
+  missing when the next CIF starts count the same way.
+
+Words that arrive while the input side or the decoder is in reset are
+dropped, and they set no overflow.
+
+Audio and data bytes
+--------------------
+
+A byte moves on each rising edge of ``clk_fec`` where ``msc_valid`` and
+``msc_ready`` are both high. While ``msc_valid`` is high and ``msc_ready`` is
+low, ``msc_data`` and ``msc_tag`` hold. ``msc_valid`` does not wait for
+``msc_ready``.
+
+For each CIF after the 15 that fill the time deinterleaver, each enabled
+subchannel routed to bytes delivers one logical frame of 3 x (bit rate in
+kbit/s) bytes, tagged with its row in the table. Frames leave in the order of
+their subchannels' start CUs, and the bytes of a frame in order. The first
+byte of a frame holds its first decoded bit in bit 7.
+
+The decoder produces bytes in bursts of at most one byte every 32 cycles.
+``msc_ready`` may stay low for 2,048 consecutive ``clk_fec`` cycles without
+loss. A byte that finds the 64-byte output buffer full is dropped and counts
+one output overrun.
+
+Transport stream
+----------------
+
+``ts_valid`` is high for one cycle with each byte. A packet is 188 bytes,
+the first with ``ts_start`` and equal to 0x47 when it was received correctly.
+``ts_error`` is high on every byte of a packet that the RS decoder could not
+correct; such a packet is passed on as received. There is no backpressure.
+Packets start only once the Forney deinterleaver has been in lock for eleven
+packets, as given in :doc:`specification`. At most one subchannel is routed
+to the transport stream.
+
+Register ring
+-------------
+
+The block's segment of the ring is a 256-bit shift register ``seg``. On a
+rising edge of ``ring_clk`` with ``ring_strobe`` low it shifts,
+``seg <= {seg[254:0], ring_in}``, and ``ring_out`` is ``seg[255]``. To write,
+software shifts the 256 bits in, most significant first, so that the first bit
+sent lands in ``seg[255]``. On a rising edge with ``ring_strobe`` high the
+segment does not shift. Instead:
+
+1. If a table transfer is still unacknowledged (``busy``), the configuration
+   is left as it is.
+2. Otherwise the configuration bits of ``seg`` are checked as a table. A valid
+   table is copied into the configuration registers, ``table_error`` is
+   cleared and a transfer to the decoder starts, so ``busy`` is set. A table
+   that breaks any rule below is refused: the configuration is left as it is
+   and ``table_error`` is set.
+3. ``seg`` is loaded with read-back: the configuration registers and the
+   status, both as they are after steps 1 and 2.
+
+Software then shifts 256 bits out, most significant first.
+
+.. list-table:: Segment map
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+   * - 255:227
+     - subchannel 0
+     - read and write
+   * - 226:198
+     - subchannel 1
+     - read and write
+   * - 197:169
+     - subchannel 2
+     - read and write
+   * - 168:140
+     - subchannel 3
+     - read and write
+   * - 139
+     - ``busy``: a table transfer is unacknowledged
+     - read only
+   * - 138
+     - ``table_error``: the last table offered was refused
+     - read only
+   * - 137
+     - ``fifo_overflow``: an input word was dropped
+     - read only
+   * - 136
+     - ``muted``: the time deinterleaver is refilling
+     - read only
+   * - 135:128
+     - ``framing_errors``
+     - read only
+   * - 127:112
+     - ``erased_cus``
+     - read only
+   * - 111:96
+     - ``msc_overruns``
+     - read only
+   * - 95:80
+     - ``rs_corrected``: packets with corrected errors
+     - read only
+   * - 79:64
+     - ``rs_uncorrectable``: packets passed with ``ts_error``
+     - read only
+   * - 63:32
+     - ``vit_steps``: trellis steps decoded
+     - read only
+   * - 31:0
+     - ``vit_busy_cycles``: cycles counted as decoder busy time
+     - read only
+
+Bits written to read-only fields are ignored. Counters of 8 and 16 bits
+saturate, the two 32-bit counters wrap. ``fifo_overflow`` and the counters are
+cleared by ``fec_rst_n``. The status in read-back is a snapshot taken in
+``clk_fec`` at most 12 ``ring_clk`` cycles before the strobe.
+``vit_busy_cycles`` counts the cycles from the first to the last trellis step
+of each frame in which the branch-metric stage had input, so
+``vit_steps`` / ``vit_busy_cycles`` is the decoder's throughput in steps a
+cycle.
+
+.. list-table:: Subchannel field (29 bits, relative to its base)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 28
+     - ``enable``
+   * - 27:18
+     - ``start``: first CU, 0 to 863
+   * - 17:9
+     - ``size``: CUs, 1 to 336
+   * - 8:7
+     - ``form``: 0 UEP, 1 EEP-A, 2 EEP-B
+   * - 6:1
+     - ``index``: UEP table row, or the EEP protection level minus 1 in bits
+       2:1 with bits 6:3 zero
+   * - 0
+     - ``route``: 0 audio and data bytes, 1 transport stream
+
+A table is valid when every enabled subchannel has ``size`` >= 1,
+``start + size`` <= 864, ``form`` <= 2, a size that suits its protection (the
+UEP row's own size; a multiple of 12, 8, 6 or 4 for EEP-A levels 1 to 4; a
+multiple of 27, 21, 18 or 15 for EEP-B levels 1 to 4; bits 6:3 of ``index``
+zero for EEP), when no two enabled subchannels share a CU, when the enabled
+sizes add up to at most 336, and when at most one enabled subchannel has
+``route`` 1. Disabled rows are not checked.
+
+An accepted table is applied at the next CIF boundary unless it equals the
+applied table, in which case nothing changes and the audio goes on. Applying a
+different table restarts the time deinterleaver, and no subchannel delivers
+output for the 15 CIFs that refill it. Frames already decoding finish under
+the old table.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - strobe while ``busy``
+     - no table is taken; read-back shows ``busy``
+   * - two tables accepted before one CIF boundary
+     - the later one is applied; the earlier is never applied
+   * - strobe with the same table as applied
+     - accepted and acknowledged, then discarded at the CIF boundary without
+       a restart
+   * - ``ring_rst_n`` before the acknowledge
+     - the transfer is withdrawn; the applied and pending tables in
+       ``clk_fec`` are unchanged
+   * - word on a full input FIFO
+     - dropped, ``fifo_overflow`` set
+   * - byte on a full output buffer
+     - dropped, ``msc_overruns`` counted
+   * - table change and frames in flight
+     - frames finish under the table they were packed under
+
+Resets
+------
+
+Each reset is asserted asynchronously and released two rising edges of its
+clock after the port rises. In that time the domain is still in reset. With
+``test_mode`` high the ports act directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - clears
+     - effect elsewhere
+   * - ``demod_rst_n``
+     - input registers and the FIFO write side's state except its pointer
+     - words are dropped while it is low; the decoder drops all words up to
+       the next ``sb_cif_start`` after it, restarts the time deinterleaver
+       there and mutes the output for 15 CIFs
+   * - ``fec_rst_n``
+     - all ``clk_fec`` logic, status counters, applied and pending table
+     - input words are dropped while it is low; afterwards the decoder asks
+       the ring side for its table again, applies it at the next CIF
+       boundary and mutes the output for 15 CIFs
+   * - ``ring_rst_n``
+     - segment, configuration registers, ``table_error``
+     - the applied table in ``clk_fec`` is unchanged; an unacknowledged
+       transfer is withdrawn; ``ring_out`` is 0
+   * - both ``demod_rst_n`` and ``fec_rst_n``
+     - also both FIFO pointers
+     - required at power-up
+
+No port takes a transfer while the logic behind it is in reset: input words
+are dropped, ``msc_valid`` and ``ts_valid`` are 0, and the ring neither
+shifts nor takes a strobe.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - because
+   * - ``demod_rst_n``
+     - 4 ``clk_demod`` cycles
+     - the input side's reset state must be seen by a two-stage synchronizer
+       in ``clk_fec``
+   * - ``fec_rst_n``
+     - 8 ``clk_fec`` cycles
+     - the decoder's reset state must be seen by a two-stage synchronizer in
+       ``clk_demod``, and the four-cycle table capture must be cleared
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the withdrawn request must reach ``clk_fec`` within the table
+       capture window
+   * - power-up
+     - all three together, 8 ``ring_clk`` cycles
+     - covers the longest of the above with every clock running
+
+The clocks run during a reset. The first word that the input side takes is
+the one on the third rising edge of ``clk_demod`` after ``demod_rst_n`` rises;
+the first strobe that the ring takes is on the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises.
