@@ -202,19 +202,24 @@ word sent in each CIF. ``cu_filter`` handles each word from the FIFO in order:
 
 1. A word with ``sb_cif_start`` starts a CIF. So does a word whose CU index is
    lower than that of the word before it; this also counts a framing error.
-2. A word whose CU index is above 863 is dropped and counts a framing error.
+2. A word whose CU index is above 863 is dropped whole, its ``sb_cif_start``
+   too, and counts a framing error. It does not count as the word before the
+   next one.
 3. A word with the CU index of the open CU is the next word of that CU. A
-   ninth and later word of one CU is dropped and counts a framing error.
+   ninth and later word of one CU is dropped and counts a framing error,
+   whether the CU is selected or not.
 4. A word with a higher CU index closes the open CU and opens a new one.
 
 A CU is complete when its eighth word arrives. A selected CU that closes with
 fewer than eight words, or that is skipped, is erased whole: its 64 soft
 values enter the deinterleaver as zeros, and one erased-CU event is counted.
 Words do not carry their position in the CU, so a CU that lost any word can't
-be trusted in any word. When a CIF ends (a new CIF starts), every selected CU
-of the old CIF that has not been sent is sent erased, and the last group is
-padded. Every group of every CIF is therefore processed exactly once, so
-addressing never slips.
+be trusted in any word. The CIF's last group is sent as soon as the CU at
+packed position T - 1 is complete or erased; later words of the CIF are still
+checked for framing but belong to no group. When a CIF ends (a new CIF
+starts) before that, every selected CU of the old CIF that has not been sent
+is sent erased, and the last group is padded. Every group of every CIF is
+therefore processed exactly once, so addressing never slips.
 
 A CU is selected if it lies in an enabled subchannel of the applied table,
 start <= index < start + size. Its packed position is p = base + index - start,
@@ -223,7 +228,9 @@ so kept CUs are packed across subchannel boundaries in CU order.
 After ``demod_in_reset`` has been seen high, ``cu_filter`` drops every word up
 to the next one with ``sb_cif_start``, closes the CIF in progress as above, and
 restarts the deinterleaver with the CIF that this word starts. A reset that
-hides a CIF start would otherwise shift every branch pointer by one CIF.
+hides a CIF start would otherwise shift every branch pointer by one CIF. After
+``fec_rst_n`` (and so after power-up) it also drops every word up to the next
+``sb_cif_start``. Dropped words count nothing.
 
 Table changes
 -------------
@@ -236,12 +243,14 @@ starts. A pending table equal to the applied one is discarded without a
 restart, so that software can rewrite the same table while polling status
 with no gap in the audio.
 
-Each group carries the generation of the table it was packed under. The
-deinterleaver restarts on a new generation, so the first group of that
-generation reaches ``depuncture`` 15 CIFs later. ``depuncture`` takes its
-copy of the table from ``cfg_sync`` only when that group arrives, and every
-later unit takes the subchannel, route and frame length from the frame's own
-marks. A frame in flight therefore finishes under its own table.
+Each group carries a generation, a two-bit count of deinterleaver restarts
+kept by ``cu_filter``. It advances on every restart: a new table, and the
+restart after ``demod_in_reset``. The first group of a generation reaches
+``depuncture`` 15 CIFs after the restart. ``depuncture`` takes its copy of the
+table from ``cfg_sync`` only when that group arrives, and every later unit
+takes the subchannel, route and frame length from the frame's own marks. A
+frame in flight therefore finishes under its own table. ``forney_deint``
+drops its lock when the generation of its bytes changes.
 
 Time deinterleaver
 ------------------
@@ -1001,9 +1010,9 @@ g(x) = (x + a^0)(x + a^1)...(x + a^15), a = 0x02, the 51 leading zero
 bytes left out (EN 300 744, clause 4.3.2). A codeword holds 204 bytes, the
 first byte the highest-order coefficient. The decoder computes the 16
 syndromes, finds the error locator with Berlekamp-Massey, its roots by Chien
-search and the values by Forney's formula. If the locator's degree is at most
-8 and it has exactly that many roots within the 204 positions, the errors are
-corrected and, if there were any, one corrected packet is counted.
+search and the values by Forney's formula. If the length L of the
+Berlekamp-Massey register is at most 8 and the locator has exactly L distinct
+roots among the 204 positions, the errors are corrected and, if there were any, one corrected packet is counted.
 Otherwise the packet is passed unchanged, every byte with ``ts_error``, and
 one uncorrectable packet is counted. The 188 data bytes of each codeword leave
 on ``ts_*``. The codeword buffer holds two codewords in the
