@@ -11,10 +11,25 @@ module ts_out (
   output logic ts_error
 );
 
-  // stub until the unit is written
-  assign ts_data = '0;
-  assign ts_valid = '0;
-  assign ts_start = '0;
-  assign ts_error = '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_valid <= 1'b0;
+      ts_start <= 1'b0;
+      ts_error <= 1'b0;
+    end else begin
+      ts_valid <= in_valid;
+      ts_start <= in_valid & in_start;
+      ts_error <= in_valid & in_error;
+    end
+  end
+
+  // data holds between bytes and is cleared by reset, so the port never shows an unknown value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_data <= '0;
+    end else if (in_valid) begin
+      ts_data <= in_data;
+    end
+  end
 
 endmodule
