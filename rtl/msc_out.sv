@@ -12,10 +12,84 @@ module msc_out (
   output logic ev_overrun
 );
 
-  // stub until the unit is written
-  assign msc_data = '0;
-  assign msc_valid = '0;
-  assign msc_tag = '0;
-  assign ev_overrun = '0;
+  logic [6:0] write_ptr;
+  logic [6:0] read_ptr;
+  logic       empty;
+  logic       full;
+  logic       push;
+  logic       pop;
+  logic [9:0] entries [64];
+
+  assign empty = write_ptr == read_ptr;
+  // full is taken before this edge's pop, so a byte that meets 64 entries is dropped even while one leaves
+  assign full = (write_ptr[6] != read_ptr[6]) & (write_ptr[5:0] == read_ptr[5:0]);
+  assign push = byte_valid & ~full;
+  assign pop = ~empty & (~msc_valid | msc_ready);
+
+  // storage
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic       entry_clk;
+    logic [9:0] entry;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push & (write_ptr[5:0] == 6'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {byte_subch, byte_data};
+    end
+
+    assign entries[i] = entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 7'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 7'd1;
+      end
+    end
+  end
+
+  // port registers
+  logic out_clk;
+
+  clock_gate u_gate_out (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msc_tag <= '0;
+      msc_data <= '0;
+    end else begin
+      {msc_tag, msc_data} <= entries[read_ptr[5:0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msc_valid <= 1'b0;
+      ev_overrun <= 1'b0;
+    end else begin
+      if (pop) begin
+        msc_valid <= 1'b1;
+      end else if (msc_ready) begin
+        msc_valid <= 1'b0;
+      end
+      ev_overrun <= byte_valid & full;
+    end
+  end
 
 endmodule
