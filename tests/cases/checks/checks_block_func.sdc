@@ -1,0 +1,8 @@
+create_clock -name clk_fec -period 11.428 [get_ports clk_fec]
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.02 [all_outputs]
+set_input_delay 4.6 -clock clk_fec [delete_from_list [all_inputs] [get_ports clk_fec]]
+set_output_delay 4.6 -clock clk_fec [all_outputs]
+set_max_transition 1.2 [current_design]
+set_max_transition 0.6 -clock_path [all_clocks]
