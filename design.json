@@ -14,35 +14,82 @@
     "rtl/tdi_ctrl.sv",
     "rtl/tdi_bank.sv",
     "rtl/tdi_transpose_out.sv",
+    "rtl/uep_table.sv",
     "rtl/depuncture.sv",
+    "rtl/vit_bmu.sv",
+    "rtl/vit_acs.sv",
+    "rtl/vit_pmu.sv",
+    "rtl/vit_survivor.sv",
+    "rtl/vit_traceback.sv",
     "rtl/vit_decoder.sv",
     "rtl/descramble.sv",
     "rtl/msc_out.sv",
     "rtl/forney_deint.sv",
+    "rtl/gf_mult.sv",
     "rtl/rs_decoder.sv",
     "rtl/ts_out.sv",
+    "rtl/uep_size_rom.sv",
     "rtl/cfg_sync.sv",
     "rtl/ring_regs.sv",
     "rtl/baguala_fec.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_fec", "period_ns": 11.428, "target_ns": 11.428},
-    {"port": "clk_demod", "period_ns": 15.258, "target_ns": 15.258},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_fec",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    },
+    {
+      "port": "clk_demod",
+      "period_ns": 15.258,
+      "target_ns": 15.258
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "fec_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "fec_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "demod_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "demod_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "baguala_fec_tb",
-    "files": ["tb/baguala_fec_tb.sv"],
+    "files": [
+      "tb/baguala_fec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=transport",
+      "+test=r1_branches",
+      "+test=framing",
+      "+test=table_change",
+      "+test=table_rules",
+      "+test=reset_ring",
+      "+test=reset_demod",
+      "+test=reset_fec",
+      "+test=overflow"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/baguala_model/__init__.py",
@@ -53,7 +100,21 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "bench_viterbi_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["EN 300 401", "EN 300 744"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_viterbi_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "EN 300 401",
+      "EN 300 744"
+    ]
+  }
 }

@@ -1,0 +1,302 @@
+Verification
+============
+
+The top-level testbench ``baguala_fec_tb`` (``tb/baguala_fec_tb.sv``) drives
+``baguala_fec`` at its ports only and checks every output against vectors
+that the reference model computes. It was written from :doc:`specification`
+and :doc:`interface`, not from the RTL. Each run plays one case from
+``tests/cases``, chosen with ``+test=NAME``, and ends with the line
+``BENCH PASS`` or ``BENCH FAIL``. The same runs serve for the RTL, for gate
+netlists and for mutants in sign-off, so a run never reaches inside the
+design, overrides a parameter, writes a file or uses DPI.
+
+Testbench
+---------
+
+The bench holds one instance of the design, ``dut``, and four processes that
+work through the case files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - function
+   * - clocks
+     - ``clk_fec`` at ``+period_ns`` (11.428 ns by default), ``clk_demod`` at
+       15.258 ns and ``ring_clk`` at 50 ns, started at unrelated phases
+   * - power-up
+     - all three resets fall 1 ns after the start and stay low together for
+       8 ``ring_clk`` cycles, the minimum of :doc:`interface`
+   * - input driver
+     - plays the input stream on ``clk_demod``: words, idle cycles, rate
+       changes, marks for the control process and ``demod_rst_n`` pulses
+   * - rate limiter
+     - a token bucket of at most 32 words refilled once every 40
+       ``clk_demod`` cycles, so every window of n cycles holds at most
+       32 + n/40 words of selected CUs; words of unselected CUs use no token,
+       and a larger burst limit must be earned at the refill rate
+   * - control process
+     - plays the control stream on ``ring_clk``: ring accesses, status
+       checks, ``fec_rst_n`` and ``ring_rst_n`` pulses, ``msc_ready``
+       patterns, and the marks that keep it in step with the input
+   * - ring access
+     - shifts 256 bits in, most significant first, pulses ``ring_strobe``
+       for one cycle and shifts the 256-bit read-back out
+   * - byte checker
+     - compares every byte taken on ``msc_*`` with the expected stream, tag
+       included, and checks that ``msc_valid``, ``msc_data`` and ``msc_tag``
+       hold while ``msc_ready`` is low
+   * - stream checker
+     - compares every ``ts_*`` byte, with ``ts_start`` and ``ts_error``
+   * - port checks
+     - after power-up, no control output (``msc_valid``, ``ts_valid``,
+       ``ts_start``, ``ts_error``, ``ring_out``, ``scan_out``) is unknown,
+       and data is known whenever its valid is high; ``msc_valid`` and
+       ``ts_valid`` stay low and ``ring_out`` stays 0 while their domain is
+       in reset, up to the second edge after the port rises
+   * - watchdog
+     - fails a run that passes the case's time limit, or in which no input
+       word, control entry or output byte has moved for 1 ms; after the
+       first error a run stops 200 us later
+
+Inputs change on the falling edge of their clock. Verilator lets a process
+that resumes on a rising edge and assigns at once be seen by the design on
+that same edge, which a four-state simulator does not do.
+
+A table is offered by shifting it into bits 255 to 140 with the read-only
+bits at 0. Status is read without side effects by offering a table that
+breaks the size rule in all four rows: it is refused, so the configuration
+stays as it is, and the read-back holds the status. This sets
+``table_error``, which the checks expect. ``+verbose`` prints every
+read-back.
+
+Expected output
+~~~~~~~~~~~~~~~
+
+Frames leave in a fixed order, but their timing is the design's own, so the
+checkers compare streams, not cycles. Where the specification leaves an
+outcome to timing, the case holds only what is fixed:
+
+* After a ``fec_rst_n`` the frames still in the decoder may stop at any byte.
+  The expected stream holds a mark there. The checkers accept any prefix of
+  the section before it and go on with the next section.
+* Words that may still wait in the FIFO when ``demod_rst_n`` is asserted
+  belong to CUs whose soft values are sent as erasures, and the CIF sent
+  beyond the input bound carries erasures only, so which words are lost
+  changes no byte that a correct design delivers. The generator still runs
+  the model once for each outcome, and would check a frame whose bytes
+  differ between outcomes for its length and tag only. No frame of the
+  present cases does.
+* While ``msc_ready`` is held low beyond 2,048 cycles, bytes may be lost.
+  The received bytes must then be the expected stream with some bytes left
+  out, and the number left out must equal the rise of ``msc_overruns``.
+* Counters that depend on the lost words are checked against the range
+  over all outcomes.
+
+Counters are checked exactly against the model at the end of each case, and
+after each fault in ``framing``. ``vit_busy_cycles`` must lie between 2 and
+10 times ``vit_steps``, which holds for 8, 16 and 32 ACS units.
+
+Cases
+~~~~~
+
+``tests/gen/make_cases.py`` (``make cases``) writes four files for each case,
+each opened by a line that says it is generated: ``NAME.in.hex`` and
+``NAME.ctl.hex`` (the input and control streams), ``NAME.msc.hex`` and
+``NAME.ts.hex`` (the expected output). The stimulus comes from the model's
+transmitter, written from EN 300 401 and EN 300 744 and not from the
+receiver's rules. The transport stream case builds its own RS(204,188)
+codewords and Forney interleaving from EN 300 744, clause 4.3.2. Every seed is
+fixed, so a second run writes the same files. The generator fails when a case
+would not catch the fault that it is aimed at:
+
+* ``r1_branches``: each inverted branch must change exactly the frame that
+  the standard's delays give, and the transmitter's delays in the receiver
+  must give other bytes.
+* ``transport``: exactly packets 2, 4, 5 and 6 must pass and two must be
+  uncorrectable.
+* ``overflow``: stale soft values in place of the lost ones must change
+  frames that are checked exactly.
+
+Input stream entries (64 bits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bits 63:60
+     - entry
+     - fields
+   * - 0
+     - end
+     - the input stays idle
+   * - 1
+     - word
+     - bit 45 uses a token, bit 42 ``sb_cif_start``, 41:32 CU index, 31:0
+       ``sb_data``
+   * - 2
+     - idle
+     - 31:0 cycles
+   * - 3
+     - mark
+     - 31:0 value seen by the control process
+   * - 4
+     - wait
+     - 31:0 value that the control process must have set
+   * - 5
+     - reset
+     - ``demod_rst_n`` low for 31:0 cycles from 47:32 ps after the falling
+       edge; the next cycles + 2 entries take one cycle each and are all
+       dropped
+   * - 6
+     - rate
+     - 31:0 refill period (0 for none), 47:32 burst limit
+
+Control stream entries (128 bits) hold the command in bits 127:120, a field
+in 119:116 and either a table in 115:0 or two bounds in 63:32 and 31:0. The
+first entry is the watchdog limit in ns. Expected output entries (12 bits)
+hold a kind in 11:10 (exact, length only, section mark, end), then the tag in
+9:8 and the byte in 7:0 for ``msc_*``, or ``ts_error``, ``ts_start`` and the
+byte for ``ts_*``.
+
+Runs
+----
+
+``tb/run_bench.sh`` (``make test``) builds the bench with Verilator against
+the RTL files of ``design.json`` and the kit's SRAM models, runs every entry
+of the bench's ``plusargs`` from a random start state (``BENCH_SEED``, 7 by
+default, or 0 for registers at zero), prints each verdict and a closing
+count, and exits with an error if any run fails. The build goes to
+``build/bench`` or to the folder in ``BENCH_BUILD``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - checks
+     - covers
+   * - ``workload``
+     - 323 CUs in four rows (EEP-4B 165 CUs, UEP row 35 with 96 CUs, UEP row
+       4 with 35 CUs, EEP-1B 27 CUs, not in start order) at the input bound
+       for 16 CIFs, noise and 60 sign flips a CIF, ``msc_ready`` high three
+       cycles in four; every byte and counter; prints the throughput figure
+     - sustained rate, R3 (35 + 96 CUs, a last group of three CUs),
+       protection profiles, output order by start CU, power activity
+   * - ``transport``
+     - an EEP-4B subchannel to the transport stream beside a byte
+       subchannel: sync search through false sync bytes, lock at the third
+       sync byte, one packet with 40 byte errors and one with 9 passed as
+       uncorrectable, packets with 3 and 8 byte errors and one with a wrong
+       sync byte corrected, three missed sync bytes in lock kept, four
+       dropping it; a full burst of 32 words while the decoder is busy
+     - packet sync, Forney delays, RS decoding, ``ts_start``, ``ts_error``,
+       RS counters, FIFO size at the input bound
+   * - ``r1_branches``
+     - one 4-CU subchannel from CU 200; the 16 soft values of one branch
+       are inverted in the CIF chosen so that branch b reaches the frame of
+       CIF 16 + b; a lost ``sb_cif_start``, and unselected words ahead of
+       the first selected one
+     - R1, R2
+   * - ``framing``
+     - a ninth word; CU index 900 with ``sb_cif_start`` and 1000 inside a
+       CIF and 1023 at its end; a CU with seven words; a CU left out; a CIF
+       with all 864 CUs, the unselected ones at one word a cycle; a CIF of
+       one unselected word, then a full burst; a lost ``sb_cif_start``;
+       counters and ``fifo_overflow`` read after each
+     - C5, R2, framing rules, erasure counter
+   * - ``table_change``
+     - the applied table rewritten in four CIFs, ``muted`` read in the three
+       where it is fixed;
+       two tables accepted in one CIF, the last row's route and protection
+       changed, applied while that row's frame is in the decoder
+     - C1, R4, the later of two tables applied
+   * - ``table_rules``
+     - each table rule broken alone while two subchannels decode; a table
+       with a disabled row that breaks every rule; a second strobe one and
+       two cycles after the first; ``ring_rst_n`` at its minimum length in
+       mid-traffic; shifting from the second edge after its release
+     - R7, R8 (second strobe), ring reset alone, first access after it
+   * - ``reset_ring``
+     - ``ring_rst_n`` at its minimum length at 16 times from 2 ns to 242 ns
+       after a strobe edge; the decoder must then apply either the old or
+       the new table, never another, which the count of erased CUs in the
+       next CIF tells
+     - R8, C3
+   * - ``reset_demod``
+     - ``demod_rst_n`` at its minimum length in seven CIFs, 0 to 3 cycles
+       after a word and at 0.3 ns to 6.3 ns after the edge; a reset whose
+       synchronizer edges carry two ``sb_cif_start`` words, followed by a
+       CIF start on the third edge; a reset that hides a CIF start
+     - R5, R6, C2, C4, first word after the reset
+   * - ``reset_fec``
+     - in six CIFs at 1 ns to 46 ns after a word: ``fec_rst_n`` at its
+       minimum length alone, with ``demod_rst_n``, and all three resets for 8
+       ``ring_clk`` cycles; counters cleared, table reloaded or written
+       again; then ``fec_rst_n`` at 24 times from 1 ns to 208 ns after a
+       strobe edge, and the last table (EEP-2B) decoded
+     - R5, C2, resets together, table reload
+   * - ``overflow``
+     - ``msc_ready`` low 2,048 cycles out of every 2,176 with no loss; a CIF
+       of erasures sent at one word a cycle: ``fifo_overflow`` set, CUs
+       erased, every frame exact; ``msc_ready`` low for 30,000 cycles with
+       the overruns counted
+     - R6, C5, output buffer rule
+
+Throughput
+~~~~~~~~~~
+
+The ``workload`` run reads ``vit_steps`` and ``vit_busy_cycles`` after the
+last byte and prints two lines:
+
+* ``FIGURE viterbi_mbps``: the data bits delivered on ``msc_*`` (8 per byte,
+  tail bits excluded) divided by ``vit_busy_cycles`` times the ``clk_fec``
+  period of the run. The goal of 21.8 Mbit/s holds this figure.
+* ``FIGURE viterbi_steps_mbps``: ``vit_steps`` over the same time, tail steps
+  included.
+
+Both rest on the definition of ``vit_busy_cycles`` in :doc:`interface`,
+which leaves out cycles in which the branch-metric stage had no input, so
+they measure the decoder and not the input rate.
+
+Not covered
+-----------
+
+* Scan shift and ``test_mode``: both are held at 0. The scan chains have
+  their own simulation.
+* Unknown values: Verilator has two states, so the port checks for unknown
+  values act only in a four-state simulator. The bench compiles and runs
+  under Icarus Verilog 13 (``-g2012``).
+* ``ACS_UNITS`` other than the default, since a run may not override
+  parameters.
+* Of the 64 UEP rows, rows 0, 4 and 35 are decoded. EEP levels are decoded
+  at n = 1 and 2, and EEP-4B also at n = 11, not at other sizes.
+* Counter saturation and wrap, the 32-bit counters' wrap in particular.
+* A transport stream lock lost through a change of table generation, a new
+  lock after a lost one, and RS miscorrection.
+* Output timing: the bench checks order and content, not cycles.
+
+Open points
+-----------
+
+* A CIF that ends with selected CUs missing is closed at the next CIF start,
+  and its erased CUs then take the pipeline, and the decoder, while the next
+  CIF's words arrive. A burst that the rate bound allows then overflows the
+  16-word FIFO (``framing``, the burst after the CIF of one word). The
+  sizing in :doc:`specification` does not count this case.
+* The rule that ``msc_ready`` may stay low for 2,048 cycles rests on one byte
+  every 32 cycles at most. The decoder delivers bits in traceback bursts, so
+  a window of 2,048 cycles can hold more than 64 bytes' worth of bits unless
+  the output side paces them. The bench tests the rule as stated.
+* A ``ring_rst_n`` after ``cfg_sync`` has raised the acknowledge but before
+  the ring side has seen it leaves the new table pending, while
+  :doc:`interface` says that a reset before the acknowledge withdraws the
+  transfer. The bench accepts either table and fails on any third outcome.
+* After all three resets the decoder asks the ring side for its table while
+  the ring's configuration is empty. :doc:`interface` does not say whether
+  this empty table is applied. The bench writes the table again and checks
+  only what follows.
+* The status snapshot may be up to 12 ``ring_clk`` cycles old. The bench
+  reads counters only while the input is paused and the decoder is idle, or
+  where a count is fixed whatever the age.
