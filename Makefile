@@ -1,0 +1,171 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN ?= design.json
+BUILD ?= build/baguala_fec
+THREADS ?= 4
+SETTINGS_EXTRA ?=
+STAGE_TIMEOUT ?= 3600
+SIGNOFF_CONFIG ?= signoff/baguala_fec.toml
+DERATE_FAULTS = tests/cases/sdc_without_derate.sdc tests/cases/sdc_derate_cells_only.sdc
+
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["$(1)"]) if isinstance(d["$(1)"], list) else d["$(1)"])' 2>/dev/null)
+TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+
+export FLOW_DIR := $(CURDIR)/flow
+export BUILD
+export THREADS
+export TOP
+export RTL_FILES
+export SETTINGS_EXTRA := $(foreach file,$(SETTINGS_EXTRA),$(abspath $(file)))
+export SDC_FUNC := $(CURDIR)/flow/sdc/func.sdc
+export TMPDIR := /tmp
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RUN = timeout $(STAGE_TIMEOUT)
+OPENROAD_RUN = $(RUN) $(OPENROAD) -no_init -exit
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach master,1P_2048x64 2P_256x32 1P_1024x16 2P_256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(master)_c2_bm_bist.lef)
+FLOW_COMMON = flow/settings.tcl $(SETTINGS_EXTRA)
+
+# A stage runs again when the content of its inputs changes. Each stamp holds a hash of them and is
+# rewritten only when that hash changes, so a new date alone rebuilds nothing.
+define hash_inputs
+@mkdir -p $(STAMPS)
+@{ cat $(2) /dev/null; echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all synth floorplan macros pdn place ci-flow check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+macros: $(BUILD)/3_macros_pins.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
+
+# synthesis
+$(STAMPS)/1_synth: FORCE
+	@test -f $(DESIGN) || { echo "$(DESIGN) is missing"; exit 1; }
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "$(DESIGN) gives no top or files"; exit 1; }
+	$(call hash_inputs,$@,$(RTL_FILES) $(DESIGN) flow/synth.tcl $(FLOW_COMMON),$(TOP) $(shell $(YOSYS) -V))
+
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth
+	@mkdir -p $(LOGS)
+	$(RUN) $(YOSYS) -c flow/synth.tcl -q -l $(LOGS)/1_synth.log > /dev/null
+	$(RUN) sta -no_init -exit flow/cell_report.tcl 2>&1 | tee $(LOGS)/1_synth_cells.log
+
+# floorplan, then both modes' constraints on its netlist
+$(STAMPS)/2_floorplan: FORCE | $(BUILD)/1_synth.v
+	$(call hash_inputs,$@,$(BUILD)/1_synth.v flow/floorplan.tcl flow/constraints.tcl flow/kit.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_COMMON),$(shell $(OPENROAD) -version))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
+	@mkdir -p $(LOGS)
+	$(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	for mode in func shift; do \
+	  MODE=$$mode SDC=flow/sdc/$$mode.sdc STAGE_DB=$@ $(OPENROAD_RUN) flow/constraints.tcl 2>&1 | tee $(LOGS)/2_constraints_$$mode.log; \
+	done
+
+# macros and pins
+$(STAMPS)/3_macros_pins: FORCE | $(BUILD)/2_floorplan.odb
+	$(call hash_inputs,$@,$(BUILD)/2_floorplan.odb flow/macros_pins.py $(FLOW_COMMON),)
+
+$(BUILD)/3_macros_pins.odb: $(STAMPS)/3_macros_pins
+	$(RUN) $(OPENROAD) -python -exit flow/macros_pins.py 2>&1 | tee $(LOGS)/3_macros_pins.log
+
+# power grid
+$(STAMPS)/4_pdn: FORCE | $(BUILD)/3_macros_pins.odb
+	$(call hash_inputs,$@,$(BUILD)/3_macros_pins.odb flow/pdn.tcl flow/kit.tcl $(FLOW_COMMON),)
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
+	$(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
+
+# global placement, repair, detailed placement
+$(STAMPS)/5_place: FORCE | $(BUILD)/4_pdn.odb
+	$(call hash_inputs,$@,$(BUILD)/4_pdn.odb flow/place.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
+
+$(BUILD)/5_place.odb: $(STAMPS)/5_place
+	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+
+$(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.py
+	$(RUN) $(KLAYOUT) -zz -r flow/image.py -rd placed=$(BUILD)/5_place.def -rd out=$@ -rd lefs="$(KIT_LEFS)"
+
+# checks
+check-derate: $(BUILD)/1_synth.v
+	@mkdir -p $(LOGS)
+	for sdc in flow/sdc/func.sdc flow/sdc/shift.sdc; do \
+	  NETLIST=$(BUILD)/1_synth.v SDC=$$sdc $(RUN) sta -no_init -exit checks/check_derate.tcl 2>&1 | tee $(LOGS)/check_derate_$$(basename $$sdc .sdc).log; \
+	done
+	for sdc in $(DERATE_FAULTS); do \
+	  log=$(LOGS)/check_derate_$$(basename $$sdc .sdc).log; \
+	  if NETLIST=$(BUILD)/1_synth.v SDC=$$sdc $(RUN) sta -no_init -exit checks/check_derate.tcl > $$log 2>&1; then \
+	    echo "check_derate passed $$sdc"; exit 1; \
+	  fi; \
+	  grep -q "^DERATE FAIL" $$log || { echo "check_derate did not judge $$sdc, see $$log"; exit 1; }; \
+	  echo "check_derate refuses $$sdc: $$(grep -m1 '^DERATE FAIL' $$log)"; \
+	done
+
+check-floorplan: $(BUILD)/5_place.odb
+	$(RUN) $(OPENROAD) -python -exit checks/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/5_place.odb 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-floorplan-faults: $(BUILD)/5_place.odb
+	rm -rf $(BUILD)/faults/floorplan
+	$(RUN) $(OPENROAD) -python -exit tests/cases/floorplan_faults.py $(BUILD)/2_floorplan.odb $(BUILD)/5_place.odb $(BUILD)/faults/floorplan > $(LOGS)/floorplan_faults.log 2>&1
+	while read fault rule floorplan placed; do \
+	  log=$(BUILD)/faults/floorplan/$$fault.log; \
+	  if $(RUN) $(OPENROAD) -python -exit checks/check_floorplan.py $$floorplan $$placed > $$log 2>&1; then \
+	    echo "check_floorplan passed the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -q "^$$rule .*FAIL" $$log || { echo "check_floorplan missed $$fault in its rule $$rule, see $$log"; exit 1; }; \
+	  echo "$$fault: $$(grep -m1 "^$$rule: " $$log)"; \
+	done < $(BUILD)/faults/floorplan/faults.txt
+
+# each bad input must stop its stage with the named message
+check-flow-faults: $(BUILD)/4_pdn.odb
+	rm -rf $(BUILD)/faults/flow && mkdir -p $(BUILD)/faults/flow
+	for case in sdc_unmatched_port:"match nothing" sdc_unconstrained_output:"timing checks fail"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; log=$(BUILD)/faults/flow/$$name.log; \
+	  if MODE=$$name SDC=tests/cases/$$name.sdc STAGE_DB=$(BUILD)/2_floorplan.odb BUILD=$(BUILD)/faults/flow $(OPENROAD_RUN) flow/constraints.tcl > $$log 2>&1; then \
+	    echo "constraints passed $$name"; exit 1; \
+	  fi; \
+	  grep -q "$$expect" $$log || { echo "constraints stopped on $$name for another cause, see $$log"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 "$$expect" $$log)"; \
+	done
+	mkdir -p $(BUILD)/faults/flow/macros && cp $(BUILD)/2_floorplan.odb $(BUILD)/faults/flow/macros/
+	if BUILD=$(BUILD)/faults/flow/macros SETTINGS_EXTRA=$(CURDIR)/tests/cases/macros_overlap.tcl $(RUN) $(OPENROAD) -python -exit flow/macros_pins.py > $(BUILD)/faults/flow/macros.log 2>&1; then \
+	  echo "macro stage passed tests/cases/macros_overlap.tcl"; exit 1; \
+	fi
+	grep -A1 "illegal macro placement" $(BUILD)/faults/flow/macros.log
+	mkdir -p $(BUILD)/faults/flow/pdn && cp $(BUILD)/3_macros_pins.odb $(BUILD)/faults/flow/pdn/
+	if BUILD=$(BUILD)/faults/flow/pdn SETTINGS_EXTRA=$(CURDIR)/tests/cases/pdn_coarse_macro_straps.tcl $(OPENROAD_RUN) flow/pdn.tcl > $(BUILD)/faults/flow/pdn.log 2>&1; then \
+	  echo "pdn stage passed tests/cases/pdn_coarse_macro_straps.tcl"; exit 1; \
+	fi
+	grep -m1 "PSM-0069" $(BUILD)/faults/flow/pdn.log
+	grep -m1 "PSM-0039" $(BUILD)/faults/flow/pdn.log
+
+signoff-early: $(BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early 2>&1 | tee $(LOGS)/signoff_early.log
+
+ci-flow: place check-floorplan check-derate signoff-early
+
+# benches and models
+test:
+	tb/run_bench.sh
+
+model:
+	model/run_model.sh
+
+clean:
+	rm -rf $(BUILD)
+
+-include flow/checks.mk

@@ -1,0 +1,472 @@
+Implementation
+==============
+
+``baguala_fec`` is laid out flat as an L on IHP SG13G2, with the nine SRAM
+macros in two rows of deinterleaver banks and a logic band between them. The
+flow is a chain of OpenROAD stages under make. Each stage reads the database of
+the one before, writes its own database under the build folder and stops on
+the first fault it finds. Settings are grouped by stage in
+``flow/settings.tcl``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The demodulator's FFT memories take the north-east corner of the chip, so the
+outline is a rectangle of width W and height H with a notch of 0.40 W by
+0.45 H cut from that corner. The L covers 0.82 W H. Utilization is the area of
+the standard cells and macros over the area of the L, and its target at the
+floorplan is 52%.
+
+The floorplan stage derives the outline from the synthesized netlist after scan
+replacement, tie splitting and the removal of synthesis buffers. It keeps the
+aspect of the first outline (3400 um by 2406 um, W/H = 1.4131) and takes
+
+.. math::
+
+   A_L = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   H = \sqrt{\frac{A_L}{0.82 \cdot 1.4131}}, \qquad W = 1.4131 \, H
+
+rounded up to 4.8 um in x and 4.2 um in y. The notch corner is at 0.60 W and
+0.55 H on the same grids. The south row of three banks with their two gaps and
+620 um of free edge for the output pins sets a least width of 3383 um, which
+the stage applies if the area gives less. Once the outline is frozen its
+width and height go into ``frozen_outline`` and the derivation only reports.
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 5
+     - 784.48 x 626.70
+     - 2,458,168
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 702.83 x 136.97
+     - 192,533
+   * - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 1
+     - 236.80 x 336.46
+     - 79,674
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 1
+     - 419.95 x 136.97
+     - 57,521
+   * - all
+     - 9
+     -
+     - 2,787,896
+
+With the 0.7 mm2 of cells that the specification assumed, the first outline gives
+exactly 52%. The figures from the synthesis of 25 December 2026 (build folder
+``2026-12-25``) are in the table below.
+
+.. list-table:: Outline from the synthesized area, build folder 2026-12-25
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells at the floorplan, after scan replacement
+     - 867,056 um2
+   * - macros
+     - 2,787,896 um2
+   * - L area for 52%
+     - 7,028,754 um2
+   * - outline
+     - 3484.8 um x 2469.6 um
+   * - notch corner
+     - (2092.8 um, 1356.6 um)
+   * - L area
+     - 7,056,766 um2
+   * - utilization at the floorplan
+     - 51.8%
+
+The die and the core are both L polygons, so rows exist only in the L. The
+core is inset by 4.8 um in x and 3.78 um (one row) in y. The notch also gets a
+hard placement blockage and a routing obstruction on every routing layer, so
+that no cell, wire or strap of this block lands there. Tracks on Metal1 to
+Metal5 have a pitch of 0.48 um in x and 0.42 um in y, on the grid of the cells.
+
+Every flop is swapped for its scan twin by ``scan_replace`` at the floorplan,
+because ``scan_replace`` crashes on IHP once the power grid exists. The chains
+are stitched later, and until then the scan inputs of the flops stay open.
+
+Macros
+~~~~~~
+
+No macro is turned by 90 degrees, so the Metal4 supply pins of every SRAM run
+north-south and cross the east-west Metal5 stripes of the grid. The signal pins
+of every kit SRAM lie on its bottom edge in R0, and on its top edge in MX.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+     - pin edge faces
+   * - banks 0 and 1 (``g_bank[0]``, ``g_bank[1]``)
+     - north edge of the west leg, from the west corner, 200 um apart
+     - R0
+     - south, the logic band
+   * - banks 2 to 4
+     - south edge, from the west corner, 200 um apart
+     - MX
+     - north, the logic band
+   * - survivor memories
+     - west band, one above the other, east edge 160 um from the notch
+     - R0 above, MX below
+     - the 120 um channel between them
+   * - RS buffer (``2P_256x16``)
+     - east edge, 180 um above the south edge
+     - R0
+     - south, the output logic and pins
+   * - Forney buffer (``1P_1024x16``)
+     - east edge, 120 um above the RS buffer
+     - R0
+     - south, the Forney logic in the channel above the RS buffer
+
+Each macro has a keep-out of 20 um on every side, which holds a hard placement
+blockage and no rows. The 200 um pockets between the banks keep their rows for
+the bank port registers. Registers wired straight to a macro pin (the bank
+request and read-data registers, the survivor write registers) are placed in
+the rows just outside the keep-out of that pin edge, in the order of the pins,
+before global placement. The global placer ignores placement regions, which
+left the read-data register of bank 0 in the south band 1.1 ns of wire away
+from its pins when it was tried.
+
+The macro stage stops on a macro that overlaps another, lies off the
+manufacturing grid, outside the die or in the notch, or is turned to anything
+but R0 or MX.
+
+Pins
+~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+   * - ``sb_data``, ``sb_valid``, ``sb_cif_start``, ``sb_cu_index``
+     - south edge of the notch (y at the notch corner, x beyond it)
+     - Metal2
+   * - ``clk_demod``, ``demod_rst_n``
+     - west edge of the notch (x at the notch corner, y above it)
+     - Metal3
+   * - ``msc_*``, ``ts_*``
+     - south edge, east of bank 4
+     - Metal2
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``fec_rst_n``, ``clk_fec``,
+       ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_strobe``,
+       ``ring_out``, ``scan_out``
+     - west edge, between the two bank rows
+     - Metal3
+
+The notch edges lie inside the bounding box, so the pins there are drawn by
+the macro stage on those edges of the L, 9.6 um apart and centred on each
+edge. Before the abstract is written, the notch blockage and obstructions
+must be removed, or the LEF covers the notch with obstructions and the notch
+pins sit inside them.
+
+Power grid
+----------
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - use
+   * - Metal1
+     - east-west
+     - 0.44 um
+     - rows
+     - cell rails
+   * - Metal5
+     - east-west
+     - 2.2 um
+     - 20 um
+     - macro grid over each SRAM, to Metal4 pins and TopMetal1
+   * - TopMetal1
+     - north-south
+     - 2.2 um
+     - 75.6 um
+     - over the whole block, the block's VDD and VSS pins
+
+The rails reach TopMetal1 through via stacks at every crossing. TopMetal2 is
+left to the chip. The SRAM pins ``VDD!`` and ``VDDARRAY!`` join VDD and
+``VSS!`` joins VSS. ``VDD!`` reaches only 39 um up from the pin edge of a
+2048x64 bank, so the 20 um stripe pitch is what gives it a via, and a coarser
+pitch leaves it open. The grid stage stops on a supply pin that is on no net,
+and on any shape of VDD or VSS that ``check_power_grid`` finds unconnected.
+
+Constraints
+-----------
+
+``flow/sdc/func.sdc`` holds the mission mode and ``flow/sdc/shift.sdc`` the
+scan shift mode. Both read the port budgets against the mean clock arrival of
+each clock's registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so
+before the tree the delays count from the ideal clock. Clocks are not
+propagated before clock tree synthesis.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``func`` setup uncertainty
+     - ``shift`` period
+     - ``shift`` setup uncertainty
+   * - ``clk_fec``
+     - 11.428 ns
+     - 0.343 ns
+     - 40.0 ns
+     - 1.2 ns
+   * - ``clk_demod``
+     - 15.258 ns
+     - 0.458 ns
+     - 40.0 ns
+     - 1.2 ns
+   * - ``ring_clk``
+     - 50.0 ns
+     - 1.5 ns
+     - 40.0 ns
+     - 1.2 ns
+
+Hold uncertainty is 0.05 ns on every clock. In both modes cell delays are
+derated by 0.95 early and 1.113 late (5% on-chip variation times 1.06 for
+end-of-life aging) and net delays by 0.95 and 1.05. The derates have no object
+list, so they apply to the SRAM arcs as to the cells. Every input is driven by
+``sg13g2_buf_4``, every port carries 20 fF, transitions are limited to 1.2 ns
+on the design and 0.6 ns on clock paths, and fanout to 8, which is the
+Liberty limit and binds the clock tree too.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``sb_*``
+     - ``clk_demod``
+     - input 6.9 ns
+     - 16 ns, false path
+   * - ``msc_*``, ``ts_*``
+     - ``clk_fec``
+     - input and output 4.6 ns
+     - 16 ns, false path
+   * - ``ring_in``, ``ring_strobe``, ``ring_out``
+     - ``ring_clk``
+     - 20 ns
+     - 16 ns, false path
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_fec``
+     - 4.6 ns
+     - 16 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_demod``
+     - 6.1 ns
+     - 16 ns
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``ring_clk``
+     - 20 ns
+     - 16 ns
+   * - reset ports
+     - own domain
+     - 0 ns, bounded by 11.428 ns
+     - 0 ns, bounded by 40 ns
+
+The minimum delays are 0 ns. Scan port budgets are 40% of their clock's period,
+the share that the functional outputs have. The chain of each scan port
+follows the index: chains 0 to 7 are in ``clk_fec``, chain 8 in ``clk_demod``
+and chain 9 in ``ring_clk``. Scan stitching must keep to this assignment.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason
+   * - ``scan_en`` and ``test_mode`` held at 0
+     - ``func``
+     - the scan enable and the reset bypass are off in mission mode
+   * - ``scan_en`` and ``test_mode`` held at 1
+     - ``shift``
+     - the chains shift, and the resets bypass their synchronizers
+   * - ``set_max_delay -ignore_clock_latency`` between ``clk_fec`` and each
+       other clock, both ways, at the shorter period (11.428 ns in ``func``,
+       40 ns in ``shift``), with ``set_false_path -hold``
+     - both
+     - every crossing passes a synchronizer or a held handshake, so only its
+       delay is bounded, and the clocks have no phase relation for hold
+   * - ``set_max_delay`` from the reset ports, with ``set_false_path -hold``
+     - both
+     - the resets assert asynchronously and are released through
+       synchronizers
+   * - ``set_false_path`` from and to the functional ports
+     - ``shift``
+     - they carry no data while the chains shift
+
+There is no path between ``ring_clk`` and ``clk_demod``, so no exception
+names that pair.
+
+Stages
+------
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+   * - ``1_synth``
+     - ``flow/synth.tcl`` (Yosys), ``flow/cell_report.tcl``
+     - ``1_synth.v``, ``reports/1_synth_cells.txt``
+   * - ``2_floorplan``
+     - ``flow/floorplan.tcl``, ``flow/constraints.tcl`` for each mode
+     - ``2_floorplan.odb``, ``reports/floorplan.txt``,
+       ``reports/constraints_MODE.txt``
+   * - ``3_macros_pins``
+     - ``flow/macros_pins.py`` (Python on OpenDB)
+     - ``3_macros_pins.odb``, ``reports/macros_pins.txt``
+   * - ``4_pdn``
+     - ``flow/pdn.tcl``
+     - ``4_pdn.odb``, ``reports/power_grid_NET.txt``
+   * - ``5_place``
+     - ``flow/place.tcl``, ``flow/image.py`` (KLayout)
+     - ``5_1_global_place.odb``, ``5_place.odb``, ``5_place.def``,
+       ``5_place.png``, ``reports/5_place_*.txt``
+
+The OpenROAD stages share the procedures in ``flow/kit.tcl``. Synthesis reads
+the design's files with ``read_slang``, the kit cells and the four SRAMs' slow
+Liberty as black boxes, keeps every cell of the clock gate and synchronizer
+modules, and maps for delay at the ``clk_fec`` period. Its cell report counts
+logic, registers, clock gates, buffers and ties apart. The placement stage
+places globally at a density of 0.60, buffers the ports, repairs slew,
+capacitance and fanout with 10% margin and with buffers of ``sg13g2_buf_2``
+and up (trees of ``sg13g2_buf_1`` cost 0.4 to 0.9 ns a level at the slow
+corner), and places in detail. The case analysis on ``scan_en`` and
+``test_mode`` is lifted during that repair, because the resizer leaves a
+constant net unbuffered, and the 159 clock gate enables of ``scan_en`` then
+had 6.6 ns of slew. The stage reports give the worst setup and hold slack and
+the total negative slack of each clock at the slow corner with derates and
+ideal clocks, the worst paths and the utilization over the L.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``synth``, ``floorplan``, ``macros``, ``pdn``, ``place``
+     - the flow up to that stage
+   * - ``check-floorplan``
+     - ``checks/check_floorplan.py`` on the floorplan and the placement
+   * - ``check-derate``
+     - ``checks/check_derate.tcl`` on both modes, and on the SDCs without
+       derates in ``tests/cases``, which it must refuse
+   * - ``signoff-early``
+     - ``signoff run --early`` on the placed database
+   * - ``ci-flow``
+     - ``place``, ``check-floorplan``, ``check-derate`` and ``signoff-early``
+   * - ``check-flow-faults``, ``check-floorplan-faults``
+     - the bad inputs in ``tests/cases``, each of which must stop its stage
+       or rule
+   * - ``test``, ``model``
+     - the testbench and the reference model
+
+``BUILD`` names the build folder (``build/baguala_fec`` by default),
+``DESIGN`` the design file, ``THREADS`` the thread count (4) and
+``SETTINGS_EXTRA`` a Tcl file sourced after the settings. A stage runs again
+when the content of one of its inputs changes: each stage keeps a hash of its
+inputs in ``stamps/`` and rewrites it only when the hash differs.
+
+Checks in the flow
+------------------
+
+The floorplan stage reads both SDCs on the netlist. A ``get_*`` that matches
+nothing stops it, as does any input without a delay, output without a delay,
+unclocked register, unconstrained endpoint, loop or faulty generated clock that
+``check_timing`` reports with the path exceptions left out. Scan pins that
+nothing drives yet are counted and left out until the chains are stitched.
+
+``checks/check_derate.tcl`` adds, beside the design, an instance of each of the
+four SRAMs and a register, clocked from ``clk_fec`` through a buffer and each
+driving a buffer over a wire of known parasitics. It reads the SDC at the slow,
+typical and fast corner, takes every arc's delay from the timer's report with
+the SDC's derates and again without them, and fails where a ratio is not 1.113
+late and 0.95 early on cells, or 1.05 and 0.95 on nets.
+
+``checks/check_floorplan.py`` holds the floorplan and the placement to these
+rules:
+
+.. list-table:: Floorplan rules
+   :header-rows: 1
+
+   * - rule
+     - holds
+   * - utilization
+     - cells and macros over the L at the floorplan, 52% +/- 1
+   * - outline
+     - an L from the origin, notch at the north-east corner, 0.40 of the width
+       by 0.45 of the height
+   * - notch
+     - no instance, row or supply wire in the notch, a hard blockage and an
+       obstruction on every routing layer over it
+   * - macros
+     - nine macros of the planned masters, fixed, R0 or MX, on the grid, inside
+       the die, no overlap
+   * - macro places
+     - banks 0 and 1 on the north edge in R0, banks 2 to 4 on the south edge in
+       MX, both rows from the west corner and 200 um apart, survivors MX below
+       R0 across a channel in the band, Forney and RS buffers in R0 east of the
+       bank row
+   * - keep-outs
+     - no cell within 20 um of a macro
+   * - pin sides
+     - every port on its edge, on Metal1 to Metal5
+   * - routing layers
+     - signal layers of the flow within Metal1 to Metal5, no wire above them,
+       no supply wire on TopMetal2
+   * - chains
+     - once stitched, ten chains from ``scan_in[k]`` to ``scan_out[k]``, each in
+       its own clock, every scan flop on one
+
+Results
+-------
+
+.. list-table:: Placement, build folder 2026-12-25, slow corner, ideal clocks
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis (logic, registers, clock gates, buffers, ties)
+     - 31,470 (21,130, 8,670, 159, 1,509, 2)
+   * - cell area after synthesis, without buffers
+     - 687,382 um2 (676,431 um2)
+   * - ``clk_fec`` worst setup slack, total negative slack
+     - +0.379 ns, 0 ns
+   * - ``clk_fec`` worst hold slack
+     - -0.678 ns
+   * - ``clk_demod``, ``ring_clk`` worst setup slack
+     - +7.184 ns, +10.626 ns
+   * - utilization over the L after placement
+     - 52.7%
+   * - run time to placement and checks, 4 threads
+     - 3 min 1 s (``make ci-flow``, synthesis to ``signoff run --early``)
+
+The worst setup paths are the bank read data, 10.13 ns from the SRAM clock
+with the late derate, through one wire buffer into the read-data register
+beside the pin edge. The worst hold slack is at the SRAM data inputs, whose hold requirement is
+0.98 ns at the slow corner. It is closed by clocking each SRAM ahead of its
+interface registers when the clock tree is built, and is not repaired at
+placement.

@@ -1,0 +1,95 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_2048x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x16_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+}
+set bank_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+set macro_lefs [lmap master $macro_masters { string cat $sram_dir/lef/$master.lef }]
+
+# the SRAM views name their fast corner at -55 C, the cells at -40 C
+set corners {
+  slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+  typ  {cells typ_1p20V_25C   macros typ_1p20V_25C}
+  fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+
+proc liberty_files {corner} {
+  global corners platform_dir sram_dir macro_masters
+  set views [dict get $corners $corner]
+  set files [list $platform_dir/lib/sg13g2_stdcell_[dict get $views cells].lib]
+  foreach master $macro_masters {
+    lappend files $sram_dir/lib/${master}_[dict get $views macros].lib
+  }
+  return $files
+}
+
+# synthesis
+set synth_keep_modules {clock_gate sync_2ff reset_sync}
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set synth_abc_period_ps 11428
+set tie_high_cell {sg13g2_tiehi L_HI}
+set tie_low_cell {sg13g2_tielo L_LO}
+set buffer_cell {sg13g2_buf_1 A X}
+set buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+
+# floorplan
+set site CoreSite
+set utilization_target 0.52
+# aspect of the first outline, 3400 by 2406 um
+set outline_aspect [expr {3400.0 / 2406.0}]
+set notch_width_share 0.40
+set notch_height_share 0.45
+set outline_grid_x 4.8
+set outline_grid_y 4.2
+set core_margin_x 4.8
+set core_margin_y 3.78
+set output_edge_min 620
+# width and height in um once the outline is frozen, empty while it follows synthesis
+set frozen_outline {}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+# Metal1 holds the cell pins and rails, so signal routing starts on Metal2
+set signal_layers {Metal2 Metal3 Metal4 Metal5}
+
+# macros and pins
+set macro_halo 20.0
+set bank_gap 200.0
+set survivor_channel 120.0
+set survivor_east_margin 160.0
+set output_strip 180.0
+set output_channel 120.0
+set pin_layer_north_south Metal2
+set pin_layer_east_west Metal3
+set pin_pitch 4.8
+set pin_length 2.0
+set pin_corner_margin 30.0
+set pins_notch_south {sb_data* sb_valid sb_cif_start sb_cu_index*}
+set pins_notch_west {clk_demod demod_rst_n}
+set pins_south {msc_* ts_*}
+set pins_west {scan_in* scan_en test_mode fec_rst_n clk_fec ring_clk ring_rst_n ring_in ring_strobe ring_out scan_out*}
+
+# power grid
+set rail_width 0.44
+set strap_top1_width 2.2
+set strap_top1_pitch 75.6
+set strap_top1_offset 13.6
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.60
+set repair_dont_use {sg13g2_buf_1 sg13g2_dlygate*}
+set repair_margin 10
+
+# overrides for a trial or a fault case
+foreach extra [expr {[info exists ::env(SETTINGS_EXTRA)] ? $::env(SETTINGS_EXTRA) : ""}] {
+  source $extra
+}
