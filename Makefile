@@ -45,7 +45,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place ci-flow check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -164,6 +164,17 @@ test:
 
 model:
 	model/run_model.sh
+
+cases:
+	$(PYTHON) tests/gen/make_cases.py
+
+# sign-off's function checks on the sources alone
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function 2>&1 | tee $(BUILD)/signoff_function.log
+	@tail -1 $(BUILD)/signoff_function.log | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+
+# continuous integration
+ci: model signoff-function ci-flow check-flow-faults check-floorplan-faults
 
 clean:
 	rm -rf $(BUILD)
