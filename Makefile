@@ -170,7 +170,8 @@ cases:
 
 # sign-off's function checks on the sources alone
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function 2>&1 | tee $(BUILD)/signoff_function.log
+	@mkdir -p $(BUILD)
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function 2>&1 | tee $(BUILD)/signoff_function.log
 	@tail -1 $(BUILD)/signoff_function.log | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 
 # continuous integration
