@@ -132,8 +132,13 @@ word sent in each CIF, whatever its CU index, and at least one word is sent in
 every CIF.
 
 The decoder sustains any input in which every window of n ``clk_demod``
-cycles holds at most 32 + n/40 words of selected CUs. A DAB mode I
-demodulator needs one word every 210 cycles on average. A word that finds the
+cycles holds at most 32 + n/40 words. Every word sent counts, whether its CU
+is selected or not. A selected CU that is not sent counts as eight words at
+the first word sent after it, since the decoder only then knows of the gap
+and processes the CU as erasures. A source that leaves out k selected CUs
+must therefore pause for about 320 k cycles after the next word. A DAB mode
+I demodulator sends all 864 CUs of a CIF, one word every 227 cycles on
+average. A word that finds the
 input FIFO full is dropped and sets the sticky status ``fifo_overflow``.
 
 Deviations are handled as follows:
@@ -163,9 +168,9 @@ kbit/s) bytes, tagged with its row in the table. Frames leave in the order of
 their subchannels' start CUs, and the bytes of a frame in order. The first
 byte of a frame holds its first decoded bit in bit 7.
 
-The decoder produces bytes in bursts of at most one byte every 32 cycles.
-``msc_ready`` may stay low for 2,048 consecutive ``clk_fec`` cycles without
-loss. A byte that finds the 64-byte output buffer full is dropped and counts
+The decoder delivers a byte every 8 cycles in bursts and one every 32 cycles
+on average. ``msc_ready`` may stay low for 1,500 consecutive ``clk_fec``
+cycles without loss. A byte that finds the 64-byte output buffer full is dropped and counts
 one output overrun.
 
 Transport stream
@@ -350,7 +355,8 @@ clock after the port rises. In that time the domain is still in reset. With
        transfer is withdrawn; ``ring_out`` is 0
    * - both ``demod_rst_n`` and ``fec_rst_n``
      - also both FIFO pointers
-     - required at power-up
+     - required at power-up; the two must then overlap for at least 4
+       ``clk_demod`` cycles
 
 No port takes a transfer while the logic behind it is in reset: input words
 are dropped, ``msc_valid`` and ``ts_valid`` are 0, and the ring neither

@@ -114,14 +114,15 @@ FIFO to ``cu_filter``
 ``cu_filter`` to ``tdi_transpose_in``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cu_filter`` emits, for every CIF that it processes, exactly 32 x G words,
-where G = ceil(T / 4) is the number of groups and T the applied table's total
-of kept CUs. Word 8c + w of group g carries word w of packed CU 4g + c. A
-word of a CU that did not arrive is sent as zeros. ``fw_cu_bad`` on the last
-word of a CU (w = 7) asks ``tdi_transpose_in`` to erase all 64 soft values of
-that CU. The padding CUs T to 4G - 1 of the last group are sent as zero words.
-``fw_cif_first``, ``fw_restart`` and ``fw_gen`` are valid on the first word of
-a CIF, ``fw_cif_last`` on its last word. ``fw_restart`` tells the deinterleaver
+``cu_filter`` emits, for every CIF that it processes, exactly 8T words, where
+T is the applied table's total of kept CUs. Word 8c + w of group g carries
+word w of packed CU 4g + c. A word of a CU that did not arrive is sent as
+zeros. ``fw_cu_bad`` on the last word of a CU (w = 7) asks
+``tdi_transpose_in`` to erase all 64 soft values of that CU. The padding CUs
+T to 4G - 1 of the last group, with G = ceil(T / 4), are not sent:
+``fw_cif_last`` on the last word of CU T - 1 closes the group, and
+``tdi_transpose_in`` erases the rest of it. ``fw_cif_first``, ``fw_restart``
+and ``fw_gen`` are valid on the first word of a CIF. ``fw_restart`` tells the deinterleaver
 to restart with this CIF.
 
 ``tdi_transpose_in`` to ``tdi_ctrl``
@@ -245,12 +246,22 @@ with no gap in the audio.
 
 Each group carries a generation, a two-bit count of deinterleaver restarts
 kept by ``cu_filter``. It advances on every restart: a new table, and the
-restart after ``demod_in_reset``. The first group of a generation reaches
-``depuncture`` 15 CIFs after the restart. ``depuncture`` takes its copy of the
-table from ``cfg_sync`` only when that group arrives, and every later unit
-takes the subchannel, route and frame length from the frame's own marks. A
-frame in flight therefore finishes under its own table. ``forney_deint``
-drops its lock when the generation of its bytes changes.
+restart after ``demod_in_reset``. When the word that restarts the
+deinterleaver is taken, ``depuncture`` keeps the applied table in a slot of
+that generation, one slot for each of the four values. The first group of a
+generation reaches ``depuncture`` 15 CIFs later, and ``depuncture`` takes its
+working copy from the slot of the row's generation at the first row of every
+CIF. A newer table applied in the meantime therefore never reaches the frames
+of an older generation. At most three restarts can pass between a word
+leaving ``cu_filter`` and its row reaching ``depuncture``, since at most three
+groups are held between them, so a slot is never rewritten while its rows are
+still on the way. Every later unit takes the subchannel, route and frame
+length from the frame's own marks, so a frame in flight finishes under its
+own table. ``forney_deint`` drops its lock when the generation of its bytes
+changes. Four or more restarts with no CIF delivered in between bring the
+generation back to the same value; ``forney_deint`` then keeps its lock across
+the gap and loses it only after four missed sync bytes, so up to four packets
+after the gap may leave with ``ts_error``.
 
 Time deinterleaver
 ------------------
@@ -1022,10 +1033,13 @@ Audio and data output
 ---------------------
 
 ``msc_out`` holds 64 bytes with their tags. A byte that finds it full is
-dropped and counts an overrun. The decoder delivers at most one byte every
-32 cycles while it decodes at full rate (8 bits, 4 cycles a bit at 16 units),
-so ``msc_ready`` may stay low for 64 x 32 = 2,048 ``clk_fec`` cycles (23.4 us)
-without loss at any input rate the interface admits.
+dropped and counts an overrun. A traceback pass delivers its 64 bits on
+consecutive cycles, a byte every 8 cycles, and passes come once every 64 steps
+(256 cycles at 16 units), with a frame's last pass holding up to 122 bits. For
+frames of 198 to 16,902 steps decoded back to back, at most 58 bytes leave in
+any 1,500 cycles (from the pass schedule of :doc:`viterbi`), against 65 places
+(64 in the buffer and one on the port), so ``msc_ready`` may stay low for
+1,500 ``clk_fec`` cycles (17 us) without loss.
 
 Rates and sizes
 ---------------
@@ -1046,10 +1060,11 @@ Rates and sizes
    * - input FIFO
      - 16 words
      - ``cu_filter`` takes one word a cycle while ``tdi_transpose_in`` has
-       room, the Viterbi decoder clears a group in at most 910 cycles, and a
-       burst of 32 words is at most one group
+       room, the Viterbi decoder clears a group in at most 912 cycles, and a
+       burst of 32 words is at most one group; the proof is in
+       :doc:`deinterleaver`
    * - Viterbi cycles a group
-     - at most 910 at 16 units
+     - at most 912 at 16 units
      - 256 soft values at the highest rate 8/9 make 228 steps of 4 cycles
    * - groups at the stated input rate
      - one every 1,709 ``clk_fec`` cycles
@@ -1069,7 +1084,7 @@ Rates and sizes
      - 17 x (0 + 1 + ... + 11) = 1,122 bytes
    * - msc_out FIFO
      - 64 bytes
-     - 2,048 cycles of ``msc_ready`` low
+     - 1,500 cycles of ``msc_ready`` low
 
 Clocks, resets and modes
 ------------------------
@@ -1110,10 +1125,13 @@ late (5% on-chip variation times 1.06 for end-of-life aging), nets 0.95 and
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-stage ``reset_sync`` in that domain. ``test_mode``
-bypasses the synchronizers. The FIFO pointers are cleared only while both
-``demod_rst_n`` and ``fec_rst_n`` are low, through two more reset
-synchronizers, one in each domain. A reset of one side alone therefore never
-moves a pointer that the other side is reading. The effects of each reset at
+bypasses the synchronizers. The FIFO pointers and their synchronized copies
+are cleared only while both ``demod_rst_n`` and ``fec_rst_n`` are low, through
+two more reset synchronizers, one in each domain. A reset of one side alone
+therefore never moves a pointer that the other side is reading; the read side
+discards the words written before it. The two resets must overlap for at
+least four ``clk_demod`` cycles when both are asserted, because a shorter
+overlap can clear one pointer and not the other. The effects of each reset at
 the ports, and their minimum lengths, are in :doc:`interface`.
 
 Crossings

@@ -292,6 +292,7 @@ module baguala_fec #(
   );
 
   // depuncturer
+  logic         restart_taken;
   logic         dp_valid;
   logic         dp_ready;
   logic [15:0]  dp_soft;
@@ -300,6 +301,9 @@ module baguala_fec #(
   logic [1:0]   dp_subch;
   logic         dp_route;
   logic [1:0]   dp_gen;
+
+  // the table of a new generation is kept from the word that restarts the deinterleaver
+  assign restart_taken = fw_valid & fw_ready & fw_cif_first & fw_restart;
 
   depuncture u_depuncture (
     .clk          (clk_fec),
@@ -311,6 +315,8 @@ module baguala_fec #(
     .row_cif_first(dr_cif_first),
     .row_cif_last (dr_cif_last),
     .row_gen      (dr_gen),
+    .restart      (restart_taken),
+    .restart_gen  (fw_gen),
     .tab_enable   (tab_enable),
     .tab_size     (tab_size),
     .tab_form     (tab_form),

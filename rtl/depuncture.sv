@@ -8,6 +8,8 @@ module depuncture (
   input  logic row_cif_first,
   input  logic row_cif_last,
   input  logic [1:0] row_gen,
+  input  logic restart,
+  input  logic [1:0] restart_gen,
   input  logic [3:0] tab_enable,
   input  logic [35:0] tab_size,
   input  logic [7:0] tab_form,
@@ -40,6 +42,7 @@ module depuncture (
 
   // row buffer
   logic        head_valid;
+  logic        head_copied;
   logic [63:0] head_data;
   logic        head_cif_first;
   logic [1:0]  head_gen;
@@ -63,6 +66,7 @@ module depuncture (
     .clk        (clk),
     .enable     (head_load),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (head_clk)
   );
 
@@ -76,6 +80,7 @@ module depuncture (
     .clk        (clk),
     .enable     (next_load),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (next_clk)
   );
 
@@ -83,6 +88,17 @@ module depuncture (
     next_data <= row_data;
     next_cif_first <= row_cif_first;
     next_gen <= row_gen;
+  end
+
+  // a cif's first row takes the table copy once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_copied <= 1'b0;
+    end else if (head_load) begin
+      head_copied <= 1'b0;
+    end else if (table_copy) begin
+      head_copied <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,8 +113,35 @@ module depuncture (
     end
   end
 
-  // table copy, taken with the first row of a new generation
-  logic        table_loaded;
+  // table of each generation, kept from the restart that started it, since
+  // cfg_sync may apply a newer table before the first row of this one arrives
+  localparam int SLOT_BITS = 112;
+
+  logic [4*SLOT_BITS-1:0] slot_tables;
+  logic [SLOT_BITS-1:0]   slot_table;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic                 slot_clk;
+    logic [SLOT_BITS-1:0] slot_bits;
+
+    clock_gate u_gate_slot (
+      .clk        (clk),
+      .enable     (restart & (restart_gen == 2'(slot))),
+      .test_enable(scan_en),
+      .rst_n      (rst_n),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_bits <= {tab_enable, tab_size, tab_form, tab_index, tab_route, tab_base};
+    end
+
+    assign slot_tables[SLOT_BITS*slot +: SLOT_BITS] = slot_bits;
+  end
+
+  assign slot_table = slot_tables[SLOT_BITS*head_gen +: SLOT_BITS];
+
+  // table copy, taken with the first row of every cif
   logic [1:0]  table_gen;
   logic [3:0]  copy_enable;
   logic [35:0] copy_size;
@@ -108,12 +151,13 @@ module depuncture (
   logic [35:0] copy_base;
   logic        table_clk;
 
-  assign table_copy = (state == IDLE) & head_valid & head_cif_first & (~table_loaded | (head_gen != table_gen));
+  assign table_copy = (state == IDLE) & head_valid & head_cif_first & ~head_copied;
 
   clock_gate u_gate_table (
     .clk        (clk),
     .enable     (table_copy),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (table_clk)
   );
 
@@ -122,25 +166,17 @@ module depuncture (
       copy_enable <= '0;
       table_gen <= '0;
     end else begin
-      copy_enable <= tab_enable;
+      copy_enable <= slot_table[111:108];
       table_gen <= head_gen;
     end
   end
 
   always_ff @(posedge table_clk) begin
-    copy_size <= tab_size;
-    copy_form <= tab_form;
-    copy_index <= tab_index;
-    copy_route <= tab_route;
-    copy_base <= tab_base;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_loaded <= 1'b0;
-    end else if (table_copy) begin
-      table_loaded <= 1'b1;
-    end
+    copy_size <= slot_table[107:72];
+    copy_form <= slot_table[71:64];
+    copy_index <= slot_table[63:40];
+    copy_route <= slot_table[39:36];
+    copy_base <= slot_table[35:0];
   end
 
   // eep n = size / size step, one quotient bit a cycle
@@ -182,6 +218,7 @@ module depuncture (
     .clk        (clk),
     .enable     (state == DIVIDE),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (divide_clk)
   );
 
@@ -200,6 +237,7 @@ module depuncture (
     .clk        (clk),
     .enable     ((state == DIVIDE) & (divide_count[2:0] == 3'd7)),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (eep_n_clk)
   );
 
@@ -374,6 +412,7 @@ module depuncture (
     .clk        (clk),
     .enable     (state == PROFILE),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (profile_clk)
   );
 
@@ -431,6 +470,7 @@ module depuncture (
     .clk        (clk),
     .enable     (emit | (state == PROFILE)),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (walker_clk)
   );
 
@@ -516,6 +556,7 @@ module depuncture (
     .clk        (clk),
     .enable     (emit),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (step_clk)
   );
 

@@ -35,6 +35,7 @@ module msc_out (
       .clk        (clk),
       .enable     (push & (write_ptr[5:0] == 6'(i))),
       .test_enable(scan_en),
+      .rst_n      (rst_n),
       .gated_clk  (entry_clk)
     );
 
@@ -66,6 +67,7 @@ module msc_out (
     .clk        (clk),
     .enable     (pop),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (out_clk)
   );
 

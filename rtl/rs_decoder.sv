@@ -57,6 +57,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (take),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (write_clk)
   );
 
@@ -286,6 +287,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (position_enable),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (position_clk)
   );
 
@@ -331,6 +333,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (state == SYNDROME),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (syndrome_clk)
   );
 
@@ -358,6 +361,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (lambda_enable),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (lambda_clk)
   );
 
@@ -392,6 +396,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (start_engine || (state == UPDATE)),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (auxiliary_clk)
   );
 
@@ -416,6 +421,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (((state == OMEGA) && last_step) || chien_step),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (omega_clk)
   );
 
@@ -446,6 +452,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     ((state == DISCREPANCY) || (state == OMEGA) || invert_now || (state == INVERT)),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (accumulator_clk)
   );
 
@@ -470,6 +477,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (factor_enable),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (factor_clk)
   );
 
@@ -491,6 +499,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     ((state == INVERT) && last_invert),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (list_clk)
   );
 
@@ -514,6 +523,7 @@ module rs_decoder (
     .clk        (clk),
     .enable     (state == OUTPUT),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (output_clk)
   );
 

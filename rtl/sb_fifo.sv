@@ -26,6 +26,7 @@ module sb_fifo (
     .clk        (clk_demod),
     .enable     (sb_valid),
     .test_enable(scan_en),
+    .rst_n      (rst_demod_n),
     .gated_clk  (in_clk)
   );
 
@@ -104,6 +105,7 @@ module sb_fifo (
       .clk        (clk_demod),
       .enable     (entry_write),
       .test_enable(scan_en),
+      .rst_n      (rst_demod_n),
       .gated_clk  (entry_clk)
     );
 

@@ -263,6 +263,7 @@ module tdi_transpose_in (
     .clk        (clk),
     .enable     (group_valid),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (column_clk)
   );
 

@@ -33,6 +33,7 @@ module tdi_transpose_out (
       .clk        (clk),
       .enable     (column_write),
       .test_enable(scan_en),
+      .rst_n      (rst_n),
       .gated_clk  (column_clk)
     );
 
@@ -97,6 +98,7 @@ module tdi_transpose_out (
     .clk        (clk),
     .enable     (load),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (row_clk)
   );
 

@@ -57,6 +57,7 @@ module vit_bmu #(
     .clk        (clk),
     .enable     (load),
     .test_enable(scan_en),
+    .rst_n      (1'b1),
     .gated_clk  (gated_clk)
   );
 

@@ -44,6 +44,7 @@ module vit_decoder #(
     .clk        (clk),
     .enable     (in_load),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (in_clk)
   );
 
@@ -166,6 +167,7 @@ module vit_decoder #(
     .clk        (clk),
     .enable     (start),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (step_clk)
   );
 
@@ -191,6 +193,7 @@ module vit_decoder #(
     .clk        (clk),
     .enable     (write_stage),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (index_clk)
   );
 

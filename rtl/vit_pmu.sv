@@ -66,6 +66,7 @@ module vit_pmu #(
       .clk        (clk),
       .enable     (active),
       .test_enable(scan_en),
+      .rst_n      (1'b1),
       .gated_clk  (gated_clk)
     );
 

@@ -36,6 +36,7 @@ module vit_survivor #(
       .clk        (clk),
       .enable     (active && (cycle == CYCLE_BITS'(slice))),
       .test_enable(scan_en),
+      .rst_n      (1'b1),
       .gated_clk  (gated_clk)
     );
 

@@ -45,6 +45,7 @@ module vit_traceback (
       .clk        (clk),
       .enable     (job_push && (write_ptr == 2'(entry))),
       .test_enable(scan_en),
+      .rst_n      (rst_n),
       .gated_clk  (gated_clk)
     );
 
@@ -143,6 +144,7 @@ module vit_traceback (
     .clk        (clk),
     .enable     (start || issue_active),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (issue_clk)
   );
 
@@ -166,6 +168,7 @@ module vit_traceback (
     .clk        (clk),
     .enable     (start),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (pass_clk)
   );
 
@@ -189,6 +192,7 @@ module vit_traceback (
     .clk        (clk),
     .enable     (issue_active && (issue_remaining == 8'd1)),
     .test_enable(scan_en),
+    .rst_n      (rst_n),
     .gated_clk  (release_clk)
   );
 
@@ -266,6 +270,7 @@ module vit_traceback (
       .clk        (clk),
       .enable     (push || (emit_active && (emit_bank == 1'(bank)))),
       .test_enable(scan_en),
+      .rst_n      (rst_n),
       .gated_clk  (bits_clk)
     );
 
@@ -280,6 +285,7 @@ module vit_traceback (
       .clk        (clk),
       .enable     (start && (engine_bank == 1'(bank))),
       .test_enable(scan_en),
+      .rst_n      (rst_n),
       .gated_clk  (meta_clk)
     );
 

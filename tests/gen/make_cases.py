@@ -609,21 +609,34 @@ def framing():
             gone = next(k for k, w in enumerate(words) if w.cu_index == 105) + 3
             words = words[:gone] + words[gone + 1:]
         if number == 6:
+            # a selected CU left out costs the decoder its eight words all the same
+            # the gap is seen at the next word, so the pause comes after it
             words = [w for w in words if w.cu_index != 45]
+            after = next(k for k, w in enumerate(words) if w.cu_index > 45) + 1
+            case.send(words[:after])
+            case.idle(8 * 40)
+            words = words[after:]
         if number == 8:
-            for word in soft_words(soft[number], range(864)):
-                case.word(word, counted=32 <= word.cu_index < 48 or 100 <= word.cu_index < 112)
+            # unselected words count in the rate bound too
+            for word in soft_words(soft[number], range(128)):
+                case.word(word)
             words = []
         if number == 9:
             words = [Word(True, 0, 0x77777777)]
             case.send(words, counted=False)
             words = []
+        if number == 10:
+            # the 28 CUs missing from the one-word CIF are erased once this
+            # CIF starts, and cost the decoder their words in the rate bound
+            case.send(words[:1])
+            case.idle(28 * 8 * 40)
+            words = words[1:]
         if number == 11:
             words = [words[0]._replace(cif_start=False)] + words[1:]
         case.send(words)
         if number in (3, 4, 5, 6, 8, 10, 11):
-            # the CIF after the one-word CIF starts with a full burst, which
-            # the rate bound allows while 28 erased CUs are still being sent
+            # the CIF after the one-word CIF pauses for its 28 erased CUs, as
+            # the rate bound asks, and then goes on with a full burst
             with case.pause():
                 case.wait_ring(20)
                 case.read()
