@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked step by step. A second round of
-cases was worked on the plan later. Each row gives the failing case, its
+cases was worked on the plan later, and a third review of the changed
+plan (FIFO reset scheme, restart generation, status counters) followed. Each row gives the failing case, its
 severity, the fix now in :doc:`specification` or :doc:`interface`, and the
 test or run that covers it. Run names are those of the testbench
 (``+test=NAME``, see :doc:`verification`) or of the flow and sign-off.
@@ -44,7 +45,7 @@ First round
      - serious
      - the last group of a CIF closes at packed position T - 1 and is padded
        with erasures
-     - run ``profiles`` (35 + 96 CUs)
+     - run ``workload`` (35 + 96 CUs among its four rows)
    * - R4
      - A table change at the CIF boundary sent the end of a frame still in
        the decoder to the new route, or depunctured it with the new pattern.
@@ -59,7 +60,7 @@ First round
      - serious
      - the pointers clear only while both sides are in reset; a side reset
        alone drops words and masks overflow (see also case 2 below)
-     - runs ``reset_demod``, ``reset_fec``, ``reset_all``
+     - runs ``reset_demod`` and ``reset_fec`` (alone and together)
    * - R6
      - A reset or overflow mid-CIF lost a group, whose slots were read back
        later as stale data at full confidence.
@@ -73,7 +74,7 @@ First round
      - serious
      - size at least 1, start + size at most 864, size suited to the
        protection
-     - run ``table_change`` (each refused table, the others keep decoding)
+     - run ``table_rules`` (each refused table, the others keep decoding)
    * - R8
      - The table was copied at a CIF boundary up to 24 ms after the strobe;
        a ring reset in that window applied an empty table, and a second
@@ -81,7 +82,8 @@ First round
      - serious
      - request and acknowledge into a pending register at the strobe; the
        ring side is busy until acknowledged
-     - run ``table_change`` (second strobe, ring reset in the window)
+     - runs ``table_rules`` (second strobe while busy) and ``reset_ring``
+       (ring reset swept through the handshake)
    * - R9
      - Turned banks had their Metal4 supply pins parallel to the Metal5
        straps and never got a via.
@@ -150,3 +152,109 @@ Second round
      - serious
      - a CU that closes with fewer than eight words is erased whole
      - runs ``framing`` and ``overflow``
+
+Third round
+-----------
+
+The plan as changed by the first two rounds was reviewed again, by reading
+it against the requirements. Faults that held are listed with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Four restarts inside one mute window bring the two-bit generation back
+       to the value that ``depuncture`` already holds, so it kept the old
+       table for the new packing.
+     - serious
+     - ``depuncture`` copies the table at every CIF from a slot kept for
+       each generation. ``forney_deint`` still keeps its lock across such a
+       gap until four sync bytes are missed; listed as a known weakness in
+       :doc:`specification`.
+     - runs ``table_change`` and ``reset_demod``; the wrapped case has no run
+   * - S2
+     - A table applied at the boundary right after a one-group CIF reached
+       ``tab_*`` about 30 cycles before that CIF's first row reached
+       ``depuncture``, which then took the newer table.
+     - serious
+     - the table of a generation is kept when the restarting word is taken
+     - run ``table_change`` (two tables in one CIF)
+   * - S3
+     - The 16-word FIFO could overflow while ``tdi_transpose_in`` held a
+       group and the decoder was busy.
+     - serious
+     - the input transpose keeps a pending slot for a short last group and
+       the bound counts every word; the proof of 17 waiting words against 19
+       places is in :doc:`deinterleaver`
+     - runs ``workload`` (at the bound) and ``framing``
+   * - S4
+     - Left-out CUs cost the decoder their time although the bound counted
+       only words sent, so a run of one-word CIFs overflowed any FIFO.
+     - serious
+     - a selected CU left out counts as eight words at the next word
+     - run ``framing`` (one-word CIF, then a paced burst)
+   * - S5
+     - Traceback delivers a byte every 8 cycles in a pass, so 64 bytes did
+       not cover 2,048 cycles of ``msc_ready`` low.
+     - serious
+     - the specification now gives 1,500 cycles, derived from the pass
+       schedule
+     - run ``overflow`` holds ``msc_ready`` low 2,048 of every 2,176 cycles
+       at the sustained rate; the 1,500-cycle worst case has no run
+   * - S6
+     - Read literally, a one-sided reset cleared the synchronized copy of
+       the other side's pointer.
+     - serious
+     - the pointers and their copies are cleared only by the combined reset
+     - runs ``reset_demod`` and ``reset_fec``
+   * - S7
+     - Two resets overlapping for 50 ps gave a runt on the combined pointer
+       clear.
+     - serious
+     - the two resets must overlap for four ``clk_demod`` cycles when both
+       are asserted (integration rule)
+     - no run; an integration rule
+   * - S8
+     - The byte port has no frame mark, so a sink that loses bytes in an
+       overrun loses frame alignment.
+     - serious
+     - none: the requirements fix the byte port as data, valid, ready and
+       tag; frames are delimited by length and tag, and every lost byte is
+       counted in ``msc_overruns``
+     - run ``overflow`` (lost bytes equal overruns)
+   * - S9
+     - Two frames abandoned by a ``step_first`` in mid-frame leave the
+       Viterbi decoder's survivor window full for good.
+     - serious
+     - none in the RTL: ``depuncture`` closes every frame with ``step_last``
+       before the next ``step_first``, and only a reset abandons a frame
+     - no run reaches it; a weakness of ``vit_decoder`` alone
+   * - S10
+     - The goal of 21.8 Mbit/s in decoded bits is missed for frames below
+       about 73 kbit/s, because the six tail steps count as busy time.
+     - minor
+     - the goal is measured on the workload, whose frames are long enough;
+       busy time has one definition, that of :doc:`viterbi`
+     - run ``workload``
+   * - M1-M13
+     - Thirteen minor points: 912 cycles a group, the name of the
+       generation, ``cu_filter`` waiting two cycles for ``tab_*``, a
+       pre-reset CIF start still in the FIFO, a corrupted lower CU index
+       splitting a CIF, a ring reset 3.5 cycles after the staging copy, the
+       reload request's form, the overflow crossing, the snapshot age in
+       reset, counters cleared only by reset, the word window after
+       ``fec_rst_n``, the survivor read and write in one cycle, and SRAM hold
+       at a slow clock edge.
+     - minor
+     - M1 to M4, M7, M11, M12 and M13 are settled in :doc:`specification`,
+       :doc:`interface` and the unit documents; M6 is answered by giving both
+       outcomes; M5, M8, M9 and M10 are listed under known weaknesses in
+       :doc:`specification`
+     - runs ``framing``, ``reset_demod``, ``reset_ring``, ``reset_fec``;
+       hold at sign-off

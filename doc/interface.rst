@@ -316,8 +316,10 @@ Where requests meet
      - accepted and acknowledged, then discarded at the CIF boundary without
        a restart
    * - ``ring_rst_n`` before the acknowledge
-     - the transfer is withdrawn; the applied and pending tables in
-       ``clk_fec`` are unchanged
+     - the transfer is withdrawn and the tables in ``clk_fec`` are unchanged
+       if the reset reaches ``clk_fec`` within its four-cycle capture window;
+       a later reset leaves the new table pending; a torn table is never
+       taken
    * - word on a full input FIFO
      - dropped, ``fifo_overflow`` set
    * - byte on a full output buffer

@@ -86,7 +86,14 @@ cycles. No unit reads and writes one address of a two-port macro in the same
 cycle.
 
 Every register bank that holds its value for more than a cycle at a time is
-clocked through a ``clock_gate`` whose test enable is ``scan_en``.
+clocked through a ``clock_gate`` whose test enable is ``scan_en``. A gate in
+front of registers with a reset stays open while that reset is low, so that
+those registers see clock edges in reset.
+
+The microarchitecture of the units, with the cycle timing of each interface
+and the points that the units settle themselves, is given in
+:doc:`deinterleaver`, :doc:`depuncture`, :doc:`viterbi`, :doc:`outer_code`
+and :doc:`control`.
 
 Internal interfaces
 -------------------
@@ -1193,14 +1200,43 @@ the five-way bank multiplexer works from those registers in the next cycle.
 Address, enables and write data reach each bank from a request register in
 that bank's ``tdi_bank``, so the one-cycle fan-out across the L ends at
 registers, not at macro pins. The SRAM inputs need 0.85 to 1.0 ns of hold at
-the slow corner, so every SRAM clock pin is tapped about 0.8 ns ahead of its
-interface registers; the read path gains the same amount.
+the slow corner with a sharp clock edge, and up to 1.38 ns (``A_ADDR``) at
+the 0.6 ns clock slew limit, so every SRAM clock pin is tapped about 0.8 ns
+ahead of its interface registers and hold buffers make up the rest; the read
+path gains the tap. With a 0.6 ns clock slew the read data arrives 9.17 ns
+after the clock, 10.21 ns derated.
 
 The ACS recursion closes in one cycle by definition: a path-metric register,
 the shuffle multiplexer, an adder, a comparator and a select back to a
 register. The units and the path metrics are placed as one cluster. Traceback
 reads survivor data straight from the macros (5.3 ns, 5.9 ns derated) into a
 64-to-1 multiplexer and the state register.
+
+Known weaknesses
+----------------
+
+These cases are understood and not handled in the design.
+
+* Four or more restarts with no CIF delivered between them bring the
+  generation back to the same value, and ``forney_deint`` keeps its lock
+  across the gap until four sync bytes are missed. Up to four packets after
+  the gap can leave, all with ``ts_error``.
+* ``vit_decoder`` alone hangs when two frames in a row are abandoned by a
+  ``step_first`` in mid-frame, since their survivor steps are never freed.
+  ``depuncture`` never does that; only a reset abandons a frame.
+* A single word with a corrupted, lower CU index and no CIF flag is taken as
+  a CIF start (the rule that covers a lost flag), so the branch pointers
+  advance once too often and 14 CIFs of output mix data of two CIFs without a
+  mute.
+* ``fifo_overflow`` is set in ``clk_demod`` and shown in ``clk_fec``; how a
+  decoder reset alone clears it while the input side's flag stays set is
+  given in :doc:`deinterleaver` and has no run of its own.
+* The status snapshot is not refreshed while ``fec_rst_n`` is low, and the
+  first read-back after ``ring_rst_n`` may show the snapshot taken before it.
+* The 8-bit and 16-bit counters saturate and are cleared only by
+  ``fec_rst_n``.
+* The FIFO pointer clear needs the two resets to overlap by four
+  ``clk_demod`` cycles; a shorter overlap is an integration error.
 
 Floorplan
 ---------
