@@ -691,7 +691,13 @@ def table_rules():
     ]
     bad_tables = [Table([None, rows[1], rows[2], row]) for row in refused]
     bad_tables.append(Table([None, dataclasses.replace(rows[1], route=1), rows[2], Subchannel(500, 4, EEP_A, 3, route=1)]))
-    for bad in bad_tables:
+    # the same size fault in each row, so that every row's check is used
+    row_bad = [
+        Table([Subchannel(500, 6, EEP_A, 3), rows[1], rows[2], None]),
+        Table([None, Subchannel(500, 6, EEP_A, 3), rows[2], rows[1]]),
+        Table([None, rows[1], Subchannel(500, 12, EEP_A, 1), rows[2]]),
+    ]
+    for bad in bad_tables + row_bad:
         assert len(bad.check()) == 1, bad.check()
     garbage = Table(rows + [Subchannel(1000, 0, 3, 63, route=1, enable=False)])
     assert not garbage.check() and garbage.same_as(table)
@@ -702,9 +708,20 @@ def table_rules():
     kept = Table([dataclasses.replace(late.rows[0], enable=False), rows[1], rows[2], garbage.rows[3]])
     assert kept.same_as(table)
 
-    case.start(table)
-    _, _, cifs = traffic(table, 16, seed=19, noise=1.0)
+    # a disabled row keeps its fields, and words of its CUs are sent
+    idle_row = Subchannel(600, 4, EEP_A, 3, enable=False)
+    first = Table([idle_row, rows[1], rows[2]])
+    assert first.same_as(table)
+
+    case.start(first)
+    _, soft, cifs = traffic(table, 16, seed=19, noise=1.0)
     for number, words in enumerate(cifs):
+        words = words + [w._replace(cif_start=False) for w in soft_words(soft[number], range(600, 604))]
+        if number == 6:
+            for bad in row_bad:
+                case.signal()
+                case.offer(bad)
+                case.check(F_BUSY, 0)
         if 1 <= number <= len(bad_tables) // 2:
             for bad in bad_tables[2 * (number - 1):2 * number]:
                 case.signal()
