@@ -8,9 +8,7 @@ with a strobe, keeps the configuration registers and a copy of the status.
 and a pending register into the applied table that the decoder reads, applies
 it at a CIF boundary, counts the status events and gives the ring side a
 snapshot of the status on request. The rules and outcomes seen at the ports
-are those of :doc:`interface`. This chapter gives the register map as handed
-to software, the cycle timing of both units and of the crossings between
-them, and the rules that the interface leaves to the units.
+are those of :doc:`interface`.
 
 A ``ring_clk`` cycle is written T (50 ns at 20 MHz) and a ``clk_fec`` cycle
 Tf (11.43 ns). "The edge" of a cycle is the rising edge that closes it.
@@ -518,11 +516,11 @@ cycle, a copy comes every 8T and is up to 4T old, so the bound is
 12T - 2 Tf, within the 12 cycles that :doc:`interface` allows.
 
 The bound holds while both domains are out of reset. After ``ring_rst_n``
-the status reads as zero until the first copy, six cycles after the port
-rises when ``clk_fec`` runs undisturbed. After ``fec_rst_n`` the ring side
-keeps the last copy from before the reset until the table has been reloaded
-and a new snapshot has come back, at most 21 T after the port rises
-(20.8 T measured).
+the status reads as zero until the first copy, made on the sixth
+``ring_clk`` edge after the port rises when ``clk_fec`` runs undisturbed.
+After ``fec_rst_n`` the ring side keeps the last copy from before the reset
+until the table has been reloaded and a new snapshot has come back, at most
+21 T after the port rises (20.8 T measured).
 
 Resets
 ------
@@ -610,19 +608,19 @@ Timing and size
      - area (um2)
      - longest register-to-register path
    * - ``ring_regs``
-     - 2,813
-     - 49,641
+     - 2,701
+     - 49,986
      - segment through the table check to the segment's ``busy`` bit and
-       the configuration clock gate, 16 cells, 18 ns of 50 ns
+       the configuration clock gate, 16 cells, 10.4 ns of 48.5 ns
    * - ``cfg_sync``
-     - 2,076
-     - 49,849
-     - 32-bit counter increment, 13 cells, 4.7 ns of 11.1 ns, then the
-       9-bit base sums into ``pending_base``, 4.0 ns
+     - 2,088
+     - 49,929
+     - 32-bit counter increment, 12 cells, 4.7 ns of 10.9 ns, then the
+       9-bit total into ``pending_total``, 3.4 ns
 
 The figures are from a synthesis of each unit alone to the slow-corner
-library (1.08 V, 125 C), flops mapped without scan, with the late derate of
-1.113 and ideal clocks. The table check drives the 116 configuration bits and
+library (1.08 V, 125 C), flops mapped without scan, timed before placement
+with the late derate of 1.113, the setup uncertainty and ideal clocks. The table check drives the 116 configuration bits and
 the read-back of the whole segment, so its fanout will take buffers after
 placement, and the 50 ns cycle leaves room for them. ``ring_regs`` has 519
-flops, ``cfg_sync`` 740 and twelve clock gates.
+flops and two clock gates, ``cfg_sync`` 740 flops and twelve clock gates.
