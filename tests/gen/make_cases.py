@@ -695,6 +695,7 @@ def table_rules():
     row_bad = [
         Table([Subchannel(500, 6, EEP_A, 3), rows[1], rows[2], None]),
         Table([None, Subchannel(500, 6, EEP_A, 3), rows[2], rows[1]]),
+        Table([None, Subchannel(500, 10, EEP_A, 1), rows[2], rows[1]]),
         Table([None, rows[1], Subchannel(500, 12, EEP_A, 1), rows[2]]),
     ]
     for bad in bad_tables + row_bad:
