@@ -201,10 +201,11 @@ count, and exits with an error if any run fails. The build goes to
      - R1, R2
    * - ``framing``
      - a ninth word; CU index 900 with ``sb_cif_start`` and 1000 inside a
-       CIF and 1023 at its end; a CU with seven words; a CU left out; a CIF
-       with all 864 CUs, the unselected ones at one word a cycle; a CIF of
-       one unselected word, then a full burst; a lost ``sb_cif_start``;
-       counters and ``fifo_overflow`` read after each
+       CIF and 1023 at its end; a CU with seven words; a CU left out, with
+       the pause that the rate bound asks after the next word; a CIF with
+       its first 128 CUs all sent; a CIF of one unselected word, then the
+       pause for its 28 erased CUs and a full burst; a lost
+       ``sb_cif_start``; counters and ``fifo_overflow`` read after each
      - C5, R2, framing rules, erasure counter
    * - ``table_change``
      - the applied table rewritten in four CIFs, ``muted`` read in the three
@@ -213,8 +214,10 @@ count, and exits with an error if any run fails. The build goes to
        changed, applied while that row's frame is in the decoder
      - C1, R4, the later of two tables applied
    * - ``table_rules``
-     - each table rule broken alone while two subchannels decode; a table
-       with a disabled row that breaks every rule; a second strobe one and
+     - each table rule broken alone while two subchannels decode, the size
+       rule in each of the four rows; a disabled row that keeps a start and
+       size while words of its CUs are sent; a table with a disabled row
+       that breaks every rule; a second strobe one and
        two cycles after the first; ``ring_rst_n`` at its minimum length in
        mid-traffic; shifting from the second edge after its release
      - R7, R8 (second strobe), ring reset alone, first access after it
@@ -238,7 +241,9 @@ count, and exits with an error if any run fails. The build goes to
        strobe edge, and the last table (EEP-2B) decoded
      - R5, C2, resets together, table reload
    * - ``overflow``
-     - ``msc_ready`` low 2,048 cycles out of every 2,176 with no loss; a CIF
+     - ``msc_ready`` low 2,048 cycles out of every 2,176 with no loss at the
+       sustained input rate (the 1,500-cycle worst case of
+       :doc:`interface` has no run of its own); a CIF
        of erasures sent at one word a cycle: ``fifo_overflow`` set, CUs
        erased, every frame exact; ``msc_ready`` low for 30,000 cycles with
        the overruns counted
@@ -280,23 +285,11 @@ Not covered
 Open points
 -----------
 
-* A CIF that ends with selected CUs missing is closed at the next CIF start,
-  and its erased CUs then take the pipeline, and the decoder, while the next
-  CIF's words arrive. A burst that the rate bound allows then overflows the
-  16-word FIFO (``framing``, the burst after the CIF of one word). The
-  sizing in :doc:`specification` does not count this case.
-* The rule that ``msc_ready`` may stay low for 2,048 cycles rests on one byte
-  every 32 cycles at most. The decoder delivers bits in traceback bursts, so
-  a window of 2,048 cycles can hold more than 64 bytes' worth of bits unless
-  the output side paces them. The bench tests the rule as stated.
-* A ``ring_rst_n`` after ``cfg_sync`` has raised the acknowledge but before
-  the ring side has seen it leaves the new table pending, while
-  :doc:`interface` says that a reset before the acknowledge withdraws the
-  transfer. The bench accepts either table and fails on any third outcome.
-* After all three resets the decoder asks the ring side for its table while
-  the ring's configuration is empty. :doc:`interface` does not say whether
-  this empty table is applied. The bench writes the table again and checks
-  only what follows.
 * The status snapshot may be up to 12 ``ring_clk`` cycles old. The bench
   reads counters only while the input is paused and the decoder is idle, or
   where a count is fixed whatever the age.
+* ``test_mode`` is held at 0, so its bypass of the reset synchronizers is
+  not exercised; one mutant there survives the runs.
+* After all three resets the ring's configuration is empty, so the reloaded
+  table equals the empty applied one and is discarded. The bench writes the
+  table again and checks only what follows.
