@@ -8,7 +8,7 @@ depunctures the UEP and EEP profiles, decodes the K=7 code with a 16-unit
 Viterbi decoder, removes the energy dispersal and delivers audio and data
 bytes. One subchannel can go through the Forney deinterleaver and the
 RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
-`baguala_fec`, of about 31,500 instances and nine SRAM macros.
+`baguala_fec`, of about 32,000 instances and nine SRAM macros.
 
 ![placed layout](runs/baguala_fec_placed.png)
 
@@ -18,16 +18,16 @@ L-shaped floorplan; clock tree, routing and GDS are the next work.
 ## Targets
 
 Figures name the run that made them; "placed" is run
-[001-trial-placement](runs/001-trial-placement.rst), "bench" the testbench's
-`workload` run at commit of this README.
+[002-ci-placement](runs/002-ci-placement.rst) at commit 425d5b0, "bench" the
+testbench's `workload` run in sign-off's bench check at the same commit.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95 | WNS +0.379 ns placed, ideal clocks | open until routed and signed off |
-| hold | 50 ps uncertainty, fast corner | -0.678 ns placed at SRAM inputs (R11, answered at the clock tree) | open |
+| hold | 50 ps uncertainty, fast corner | -0.680 ns placed at SRAM inputs (R11, answered at the clock tree) | open |
 | decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench) | met in simulation |
-| size | about 32,000 instances | 31,470 at synthesis, `ACS_UNITS` = 16 | met |
-| utilization over the L | 52% at the floorplan | 51.8% (placed run) | met |
+| size | about 32,000 instances | 32,175 at synthesis, `ACS_UNITS` = 16 | met |
+| utilization over the L | 52% at the floorplan | 51.9% | met |
 | max transition | 1.2 ns data, 0.6 ns clock | no data violation placed; clock tree not built | open |
 | clock trunks | Metal4/Metal5, double width, none on default rules | tree not built | open |
 | static IR drop | 3% per rail | not measured | open |
