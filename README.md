@@ -75,6 +75,9 @@ flat timing is the level's own.
 
 ## Open items
 
-Items that sign-off does not pass yet stand in `signoff/pending`. The clock
-tree, routing, GDS, hand-off views and the full `signoff run` are not done;
-nor are scan stitching, coverage and gate-level simulation.
+The checks that CI runs all pass. The clock tree, routing, GDS, hand-off
+views and the full `signoff run` are not done, nor are scan stitching,
+coverage and gate-level simulation, so `signoff/pending` does not exist yet:
+it will hold each miss of the first full run with its figure. Known
+weaknesses of the design are listed in the specification, and the open
+points of verification in `doc/verification.rst`.
