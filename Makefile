@@ -8,6 +8,7 @@ BUILD ?= build/baguala_fec
 THREADS ?= 4
 SETTINGS_EXTRA ?=
 STAGE_TIMEOUT ?= 3600
+ROUTE_TIMEOUT ?= 14400
 SIGNOFF_CONFIG ?= signoff/baguala_fec.toml
 DERATE_FAULTS = tests/cases/sdc_without_derate.sdc tests/cases/sdc_derate_cells_only.sdc
 
@@ -33,6 +34,8 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RUN = timeout $(STAGE_TIMEOUT)
 OPENROAD_RUN = $(RUN) $(OPENROAD) -no_init -exit
+KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,1P_2048x64 2P_256x32 1P_1024x16 2P_256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(master)_c2_bm_bist.gds)
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach master,1P_2048x64 2P_256x32 1P_1024x16 2P_256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(master)_c2_bm_bist.lef)
 FLOW_COMMON = flow/settings.tcl $(SETTINGS_EXTRA)
@@ -45,7 +48,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place scan cts groute route final views signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -53,6 +56,12 @@ floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros_pins.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
+scan: $(BUILD)/5_scan.odb
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_1_groute.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+views: $(BUILD)/views/baguala_fec.lef
 
 # synthesis
 $(STAMPS)/1_synth: FORCE
@@ -100,6 +109,64 @@ $(BUILD)/5_place.odb: $(STAMPS)/5_place
 $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.py
 	$(RUN) $(KLAYOUT) -zz -r flow/image.py -rd placed=$(BUILD)/5_place.def -rd out=$@ -rd lefs="$(KIT_LEFS)"
 
+# scan chains stitched by place
+$(STAMPS)/5_scan: FORCE | $(BUILD)/5_place.odb
+	$(call hash_inputs,$@,$(BUILD)/5_place.odb flow/scan.py $(FLOW_COMMON),)
+
+$(BUILD)/5_scan.odb: $(STAMPS)/5_scan
+	$(RUN) $(OPENROAD) -python -exit flow/scan.py 2>&1 | tee $(LOGS)/5_scan.log
+
+$(BUILD)/scan_chains.txt: $(BUILD)/5_scan.odb
+	@test -f $@
+
+# clock trees, SRAM clock taps, timing repair at both corners
+$(STAMPS)/6_cts: FORCE | $(BUILD)/5_scan.odb
+	$(call hash_inputs,$@,$(BUILD)/5_scan.odb flow/cts.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/6_cts
+	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+# global route, repair on its parasitics, antenna diodes
+$(STAMPS)/7_1_groute: FORCE | $(BUILD)/6_cts.odb
+	$(call hash_inputs,$@,$(BUILD)/6_cts.odb flow/groute.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
+
+$(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
+	$(OPENROAD_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
+
+# detailed route
+$(STAMPS)/7_route: FORCE | $(BUILD)/7_1_groute.odb
+	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/kit.tcl $(FLOW_COMMON),)
+
+$(BUILD)/7_route.odb: $(STAMPS)/7_route
+	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+
+# fill, final database, netlist, parasitics at each corner, GDS
+$(STAMPS)/8_final: FORCE | $(BUILD)/7_route.odb
+	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/final.tcl flow/report.tcl flow/gds.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_COMMON),)
+
+$(BUILD)/6_final.odb: $(STAMPS)/8_final
+	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/8_final.log
+	for mode in func shift; do \
+	  MODE=$$mode SDC=flow/sdc/$$mode.sdc $(OPENROAD_RUN) flow/report.tcl 2>&1 | tee $(LOGS)/8_report_$$mode.log; \
+	done
+
+# The DEF names its LEFs by path, and KLayout reads them from the DEF's folder, so the stream runs there.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cd $(BUILD) && $(RUN) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd routed=6_final.def -rd out=6_final.gds -rd lefs="$(KIT_LEFS)" \
+	  -rd gds="$(KIT_GDS)" -rd top=$(TOP) 2>&1 | tee $(LOGS)/8_gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.py
+	$(RUN) $(KLAYOUT) -zz -r flow/image.py -rd placed=$(BUILD)/6_final.def -rd out=$@ -rd lefs="$(KIT_LEFS)"
+
+# hand-off views: abstract, Liberty a corner a session, netlist, constraints
+$(BUILD)/views/baguala_fec.lef: $(BUILD)/6_final.gds flow/views.tcl
+	@mkdir -p $(BUILD)/views
+	$(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_abstract.log
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$$corner.log; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_*.spef flow/sdc/func.sdc flow/sdc/shift.sdc $(BUILD)/views/
+
 # checks
 check-derate: $(BUILD)/1_synth.v
 	@mkdir -p $(LOGS)
@@ -115,8 +182,8 @@ check-derate: $(BUILD)/1_synth.v
 	  echo "check_derate refuses $$sdc: $$(grep -m1 '^DERATE FAIL' $$log)"; \
 	done
 
-check-floorplan: $(BUILD)/5_place.odb
-	$(RUN) $(OPENROAD) -python -exit checks/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/5_place.odb 2>&1 | tee $(LOGS)/check_floorplan.log
+check-floorplan: $(BUILD)/5_scan.odb
+	$(RUN) $(OPENROAD) -python -exit checks/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/5_scan.odb 2>&1 | tee $(LOGS)/check_floorplan.log
 
 check-floorplan-faults: $(BUILD)/5_place.odb
 	rm -rf $(BUILD)/faults/floorplan
@@ -152,6 +219,21 @@ check-flow-faults: $(BUILD)/4_pdn.odb
 	fi
 	grep -m1 "PSM-0069" $(BUILD)/faults/flow/pdn.log
 	grep -m1 "PSM-0039" $(BUILD)/faults/flow/pdn.log
+
+# Sign-off and the own checks all run, and the target fails afterwards on any of them.
+SIGNOFF_OUT ?= build/signoff/baguala_fec
+SIGNOFF_CHECKS = check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-derate check-floorplan
+signoff: views $(BUILD)/scan_chains.txt
+	@mkdir -p $(LOGS)
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	echo "signoff: $$(tail -1 $(LOGS)/signoff.log)"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1; then echo "$$check: pass"; \
+	  else echo "$$check: FAIL, see $(LOGS)/$$check.log"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 signoff-early: $(BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early 2>&1 | tee $(LOGS)/signoff_early.log

@@ -320,6 +320,172 @@ and chain 9 in ``ring_clk``. Scan stitching must keep to this assignment.
 There is no path between ``ring_clk`` and ``clk_demod``, so no exception
 names that pair.
 
+Scan chains
+-----------
+
+The chains are stitched by place after detailed placement, by
+``flow/scan.py`` on OpenDB. Every register must be one of the kit's
+positive-edge scan flops, and the stage traces each flop's clock back to its
+port through buffers and clock gates. An inverter or any other cell on a clock
+path stops the stage, so every chain shifts on the rising edge.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+   * - 0 to 7
+     - ``clk_fec``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8
+     - ``clk_demod``
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9
+     - ``ring_clk``
+     - ``scan_in[9]``, ``scan_out[9]``
+
+The flops of a clock are cut into as many bands by height as the clock has
+chains, with equal flop counts. Within a band a chain runs east along the
+lower half in columns of 40 um and returns west along the upper half, so both
+of its ports are reached from the west edge. Chain lengths within a clock
+differ by at most two flops.
+
+The first stage of every synchronizer (the ``meta`` flop of ``sync_2ff`` and
+``reset_sync``) is placed on its chain directly ahead of its second stage.
+Its output then feeds the second stage alone, and no chain ends on it. A flop
+that resets to 1 loses its name in synthesis, so a flop whose ``D`` comes
+through buffers and inverters from a flop of another clock, and whose ``Q``
+feeds one flop of its own clock within 50 um, is treated the same way. The
+stage writes the chain list (``scan_chains.txt``, one line a chain with its
+ports, length and clock) and ``5_scan.odb``, in which ``scan_out`` is driven
+by the last flop of each chain in place of the tie that synthesis left. Port
+buffers for ``scan_in`` and ``scan_out`` and the fanout tree of ``scan_en``
+are added at the start of the clock tree stage, because the floorplan check
+traces each chain from port to port without buffers.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds one tree for each of ``clk_fec``, ``clk_demod`` and
+``ring_clk`` with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+(the kit has no buffers made for clocks), ``sg13g2_buf_16`` at the root,
+leaf clusters of at most 8 registers within 60 um, and buffers at most
+300 um apart. IHP's Liberty limits every output to a fanout of 8, the tree's
+too, so these settings are given to ``clock_tree_synthesis`` as flags.
+
+.. list-table:: Tree settings, first tree on this netlist, slow corner
+   :header-rows: 1
+
+   * - buffer distance
+     - ``clk_fec`` register latency (10th, 50th, 90th percentile)
+     - buffers on the longest path
+   * - 100 um
+     - 3.79, 4.00, 4.15 ns
+     - 19
+   * - 300 um
+     - 2.96, 3.08, 3.22 ns
+     - 11
+
+After the builder, three faults of its output are mended. Where it left a small
+subtree flat (a gated branch of up to 128 registers), the subtree's root
+drove up to 32 branch buffers, so the branch buffers are grouped by place
+under buffers of their own, eight at most to each. Where it hung registers on
+a net beside tree buffers, those registers get a leaf buffer of their own.
+Where a leaf of a gated branch spreads its registers over more than 100 um
+(up to 950 um was seen, with 221 ps of clock slew at the typical corner
+against 150 ps), it is cut in halves across its longer side until each part
+fits, and each part gets a buffer of its own. A dummy load that the builder
+added to a net already at the fanout limit is removed. Every clock net is
+then a trunk, which drives tree cells only, or a leaf, which drives register
+or macro clock pins only.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM inputs need 0.85 to 1.0 ns of hold at the slow corner, so every
+SRAM clock pin is clocked 0.8 ns ahead of the mean of its interface registers
+(those wired straight to its pins). The SRAM clock pins are taken off the net
+before the tree is built, and hung afterwards on a chain of
+``sg13g2_buf_16`` from an earlier point of the ungated ``clk_fec`` tree. For
+each macro the stage tries tree pins that can take one more load and a number
+of stages (at least one for every 400 um), estimates the arrival at the macro
+from the pin's arrival and the stage delay, builds the chain and measures
+it, and corrects the stage delay from the measurement for the next try. It
+keeps the best of five tries, and stops early within 0.08 ns of the target.
+The arrivals are those that signoff takes, midway between early and late.
+
+The offsets reached are recorded in ``reports/6_cts_sram_clocks.txt`` with
+the count of hold buffers left on the macro's inputs. They are about half as
+large at the fast corner, where the SRAM hold requirement is smaller too.
+
+Trunk rule
+~~~~~~~~~~
+
+Trunk nets carry the non-default rule ``clock_trunk``, twice the default
+width and spacing on Metal4 and Metal5, and global routing takes their layers
+from the clock range of ``set_routing_layers``, Metal4 to Metal5. Global
+routing applies that range to trunk nets only, so leaves keep the default
+rule and every signal layer. The builder's own rule is turned off
+(``-apply_ndr none``), and the rule is assigned only after timing repair. The
+``clk_fec`` port is on the west edge between the bank rows, and the tree's
+buffers stand in rows, so its trunk runs in the logic band and the pockets,
+and Metal5 over the SRAMs stays with the grid.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Once the tree is built, ``::clock_tree_built`` is set and the SDC is read
+again, so the port budgets count from the mean register arrival. Setup is
+repaired at the slow corner and hold at both, with the slow and fast Liberty
+of the cells and the SRAMs. ``scan_en`` and ``test_mode`` are set free during
+repair so that the shift paths, which share the tree, get their hold repaired
+too. The delay cells ``sg13g2_dlygate4sd*`` may be used for hold. A last
+slew repair follows, because delay cells switch slowly and some drive SRAM
+inputs, whose limit is 0.6 ns.
+
+Routing
+-------
+
+``flow/groute.tcl`` routes globally with capacity adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which hold for global
+routing only, and stops on any overflow. It repairs slew and capacitance again on global-route parasitics, with 30%
+margin because the extracted slow corner came out up to 30% over the
+global-route estimate, then setup and hold, with incremental routing after each
+legalization, and puts ``sg13g2_antennanp`` diodes beside gates whose nets
+break the antenna rule (five rounds, 30% ratio margin).
+
+``flow/route.tcl`` routes in detail with 8 threads on Metal1 to Metal5, with
+up to 64 iterations. Antennas are checked after it, and each of up to three
+rounds of diodes is followed by another detailed route. Nothing is routed
+above Metal5, and TopMetal2 carries nothing of the block.
+
+Final layout and views
+----------------------
+
+``flow/final.tcl`` fills the rows with plain fill cells (the kit's decap
+cells break M1.b), connects every supply pin, writes ``6_final.odb``, the DEF
+and the netlist without fill, and extracts parasitics with the kit's
+OpenRCX rules. The rules are nominal, so the typical SPEF is the extraction
+as it is, and the slow and fast SPEFs scale its capacitance by 1.12 and 0.88,
+the spread of the kit's other rule sets. ``flow/report.tcl`` then times each
+mode at every corner on those parasitics.
+
+``flow/gds.py`` streams the DEF with KLayout through the kit's layer map,
+replaces each cell frame by the kit's cell and SRAM GDS, and stops on a cell
+without layout, a cell outside the top, or a stream without vias. KLayout
+reads the DEF's LEFs from the DEF's folder, so the stream runs there; from
+another folder the signal vias are lost with only a warning.
+
+``flow/views.tcl`` writes the hand-off views into ``views/``. The abstract
+LEF is written after the notch's blockage and routing obstructions are
+removed, so that the LEF shows the notch as outside the block. Each Liberty
+view is written in a session with one corner and its SPEF, because with
+several loaded every view takes the slow clock-to-output. The SDC's driving
+cells are left out there, since ``write_timing_model`` would count the clock
+port's driving cell into every arc. The netlist, the SPEFs, the GDS and both
+SDCs are copied beside them.
+
 Stages
 ------
 
@@ -346,8 +512,31 @@ Stages
      - ``flow/place.tcl``, ``flow/image.py`` (KLayout)
      - ``5_1_global_place.odb``, ``5_place.odb``, ``5_place.def``,
        ``5_place.png``, ``reports/5_place_*.txt``
+   * - ``5_scan``
+     - ``flow/scan.py`` (Python on OpenDB)
+     - ``5_scan.odb``, ``scan_chains.txt``, ``reports/scan_chains.txt``
+   * - ``6_cts``
+     - ``flow/cts.tcl``
+     - ``6_cts.odb``, ``reports/6_cts_*.txt``
+   * - ``7_1_groute``
+     - ``flow/groute.tcl``
+     - ``7_1_groute.odb``, ``reports/7_1_*.txt``
+   * - ``7_route``
+     - ``flow/route.tcl``
+     - ``7_route.odb``, ``reports/7_2_*``
+   * - ``8_final``
+     - ``flow/final.tcl``, ``flow/report.tcl``, ``flow/gds.py`` (KLayout),
+       ``flow/image.py``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``,
+       ``6_final_CORNER.spef``, ``6_final.gds``, ``6_final.png``,
+       ``reports/8_final_*.txt``
+   * - views
+     - ``flow/views.tcl``
+     - ``views/baguala_fec.lef``, ``views/baguala_fec_CORNER.lib``, and
+       copies of the GDS, netlist, SPEFs and SDCs
 
-The OpenROAD stages share the procedures in ``flow/kit.tcl``. Synthesis reads
+The OpenROAD stages share the procedures in ``flow/kit.tcl``, and those
+after placement also those in ``flow/timing.tcl``. Synthesis reads
 the design's files with ``read_slang``, the kit cells and the four SRAMs' slow
 Liberty as black boxes, keeps every cell of the clock gate and synchronizer
 modules, and maps for delay at the ``clk_fec`` period. Its cell report counts
@@ -367,10 +556,17 @@ ideal clocks, the worst paths and the utilization over the L.
 
    * - target
      - does
-   * - ``synth``, ``floorplan``, ``macros``, ``pdn``, ``place``
+   * - ``synth``, ``floorplan``, ``macros``, ``pdn``, ``place``, ``scan``,
+       ``cts``, ``groute``, ``route``, ``final``, ``views``
      - the flow up to that stage
+   * - ``signoff``
+     - the flow to the views, then ``signoff run`` in both modes with all
+       its checks, and the own checks of ``flow/checks.mk`` with
+       ``check-derate`` and ``check-floorplan``. Every one of them runs, and
+       the target fails afterwards if any failed.
    * - ``check-floorplan``
-     - ``checks/check_floorplan.py`` on the floorplan and the placement
+     - ``checks/check_floorplan.py`` on the floorplan and the stitched
+       placement
    * - ``check-derate``
      - ``checks/check_derate.tcl`` on both modes, and on the SDCs without
        derates in ``tests/cases``, which it must refuse

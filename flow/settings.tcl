@@ -89,6 +89,67 @@ set place_density 0.60
 set repair_dont_use {sg13g2_buf_1 sg13g2_dlygate*}
 set repair_margin 10
 
+# scan chains, by clock in the order of their ports: scan_in[0] to [7] on clk_fec, [8] on clk_demod, [9] on ring_clk
+set scan_chains {clk_fec 8; clk_demod 1; ring_clk 1}
+set scan_enable_port scan_en
+set scan_sequential_masters {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
+set scan_flop_masters {sg13g2_sdfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfbbp_*}
+set scan_clock_buffers {sg13g2_buf_* sg13g2_dlygate*}
+set scan_clock_gates {sg13g2_slgcp_*}
+set scan_data_inverters {sg13g2_inv_*}
+# first stages of sync_2ff and reset_sync, as the flattened netlist names them
+set scan_sync_first_stage {\.meta(\\?\[[0-9]+\\?\])?_reg$}
+set scan_column_width 40.0
+# a flop fed from another clock stays ahead of the flop it feeds when that one is this near, in um
+set scan_pair_reach 50.0
+
+# clock tree: IHP's Liberty limits every output to a fanout of 8, the tree's too
+set buffer_port_cell {sg13g2_buf_2}
+set scan_out_ports scan_out*
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_split_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 300
+# widest leaf in um, corner to corner on either axis
+set cts_leaf_span 100
+# SRAM inputs need up to 1.0 ns of hold at the slow corner, so their clock pins are tapped this far ahead of their registers
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_lead 0.8
+set sram_tap_buffer sg13g2_buf_16
+set sram_tap_stage_delay 0.2
+set sram_tap_stage_length 400
+set sram_tap_stages_max 8
+set sram_tap_tries 5
+# ns of arrival error that 100 um more of tap wire is worth
+set sram_tap_penalty 0.02
+set sram_tap_tolerance 0.08
+set clock_trunk_rule clock_trunk
+set clock_trunk_layers {Metal4 Metal5}
+
+# timing repair after the tree, slow corner for setup and both corners for hold
+set timing_dont_use {sg13g2_buf_1}
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing: the adjustments hold for global routing alone, and crowding Metal2 slows the detailed router
+set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set groute_iterations 100
+set groute_repair_margin 30
+set antenna_cell {sg13g2_antennanp A}
+set antenna_iterations 5
+set antenna_margin 30
+set antenna_rounds 3
+set route_threads 8
+set route_iterations 64
+
+# final: fill, and extraction by the kit's rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_spread {slow 1.12 fast 0.88}
+
 # overrides for a trial or a fault case
 foreach extra [expr {[info exists ::env(SETTINGS_EXTRA)] ? $::env(SETTINGS_EXTRA) : ""}] {
   source $extra

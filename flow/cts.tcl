@@ -1,0 +1,440 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/timing.tcl
+
+read_corners {slow fast}
+read_db $build/5_scan.odb
+read_checked_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan ports, and the enable and chain nets that stitching added
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $repair_dont_use
+buffer_ports -inputs -buffer_cell [lindex $buffer_port_cell 0]
+set buffer_master [[ord::get_db] findMaster [lindex $buffer_port_cell 0]]
+foreach port [$block getBTerms] {
+  if {![string match $scan_out_ports [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  regsub -all {\W+} [$port getName] _ base
+  set driven [$port getNet]
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_buffer]
+  set net [odb::dbNet_create $block ${base}_port]
+  $port disconnect
+  $port connect $net
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm X] connect $net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# The SRAM clock pins leave their net before the tree is built, and are tapped from an earlier point of it afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $sram_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend pins [list [[$iterm getMTerm] getName] [$iterm getNet]]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  if {[llength [lsort -unique [lmap pin $pins { [lindex $pin 1] getName }]]] > 1} {
+    error "the clock pins of [$inst getName] are on different nets"
+  }
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] disconnect
+  }
+  lappend srams [list $inst [lmap pin $pins { lindex $pin 0 }] [lindex $pins 0 1]]
+}
+puts "[llength $srams] SRAMs held off the tree"
+
+# tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# One more buffer takes a group of loads off a clock net, at their centre.
+proc hang_loads {net iterms master name} {
+  global block
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set onward [odb::dbNet_create $block $name]
+  $onward setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $onward
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $onward
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+}
+
+# loads cut in halves across their longer side until each part spans at most limit dbu
+proc spread_groups {iterms limit} {
+  set points {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $iterms] < 2 || max($width, $height) <= $limit} {
+    return [list $iterms]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set lower [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }]
+  set upper [lmap point [lrange $points $half end] { lindex $point 0 }]
+  return [concat [spread_groups $lower $limit] [spread_groups $upper $limit]]
+}
+
+# Registers that the builder hung on a net beside tree buffers get a leaf buffer of their own, so that every clock net
+# is either a trunk or a leaf. Where the builder left a small subtree flat, its root drove up to 32 branch buffers, so
+# those are grouped by place under buffers of their own to keep the fanout limit.
+set split_master [[ord::get_db] findMaster $cts_split_buffer]
+set mixed 0
+set wide 0
+set dropped 0
+foreach entry [clock_tree_nets] {
+  lassign $entry net trunk registers tree idle
+  # the builder's dummy loads count to the fanout too, and go where a net is full
+  set spare [expr {[llength $registers] + [llength $tree] + [llength $idle] - $cts_cluster_size}]
+  foreach iterm [lrange $idle 0 [expr {$spare - 1}]] {
+    odb::dbInst_destroy [$iterm getInst]
+    incr dropped
+  }
+  if {$trunk && [llength $registers]} {
+    hang_loads $net $registers $split_master clock_leaf_$mixed
+    incr mixed
+  }
+  set loads [expr {$trunk ? $tree : $registers}]
+  if {[llength $loads] > $cts_cluster_size} {
+    set loads [lsort -command {apply {{a b} {
+      expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+    }}} $loads]
+    set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      hang_loads $net [lrange $loads $first [expr {$first + $size - 1}]] $split_master clock_group_$wide
+      incr wide
+    }
+  }
+}
+
+# The builder left some leaves of gated branches spread over 900 um, and their clock pins saw 220 ps of slew at the
+# typical corner, so a spread leaf gets a buffer for each compact part of its registers.
+set spread 0
+set span [expr {round($cts_leaf_span * $dbu)}]
+foreach entry [clock_tree_nets] {
+  lassign $entry net trunk registers
+  if {$trunk || [llength $registers] < 2} {
+    continue
+  }
+  set groups [spread_groups $registers $span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    hang_loads $net $group $split_master clock_part_$spread
+    incr spread
+  }
+}
+puts "$spread parts of spread leaves hung on buffers of their own"
+puts "$mixed mixed clock nets split, $wide groups hung under nets over the fanout limit, $dropped dummy loads dropped"
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM taps
+# A chain of tap buffers from a tree pin to the macro, evenly spaced along an x-then-y path. Returns what it made.
+proc build_tap_chain {base hook_net hook_x hook_y x y stages inst pins} {
+  global block tap_master
+  set made {}
+  set from $hook_net
+  set along [expr {abs($x - $hook_x)}]
+  set total [expr {$along + abs($y - $hook_y)}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set walked [expr {$total * $stage / $stages}]
+    if {$walked <= $along} {
+      set point [list [expr {$hook_x + ($x >= $hook_x ? $walked : -$walked)}] $hook_y]
+    } else {
+      set rest [expr {$walked - $along}]
+      set point [list $x [expr {$hook_y + ($y >= $hook_y ? $rest : -$rest)}]]
+    }
+    set buffer [odb::dbInst_create $block $tap_master ${base}_clock_tap_$stage]
+    set net [odb::dbNet_create $block ${base}_clock_$stage]
+    $net setSigType CLOCK
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $net
+    lappend made $buffer $net
+    set from $net
+  }
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $from
+  }
+  return $made
+}
+
+proc remove_tap_chain {made} {
+  foreach {buffer net} $made {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
+set lead [expr {$sram_clock_lead * 1e-9}]
+set tolerance [expr {$sram_tap_tolerance * 1e-9}]
+set offsets {}
+foreach sram $srams {
+  lassign $sram inst pins root
+  set clock ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      set clock [get_name [lindex [get_property [iterm_pin $iterm] clocks] 0]]
+      break
+    }
+  }
+  if {$clock eq ""} {
+    error "no clock reaches the old clock net of [$inst getName]"
+  }
+  sta::worst_slack_cmd max
+
+  # interface registers: wired straight to a signal pin of the macro
+  set interface {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getMTerm] getName] in {D Q} && [string match sg13g2_*df* [[[$other getInst] getMaster] getName]]} {
+        dict set interface [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  if {![dict size $interface]} {
+    error "[$inst getName] has no register wired to its pins"
+  }
+  set interface_pins [lmap register [dict values $interface] { iterm_pin [$register findITerm CLK] }]
+  set sum 0.0
+  foreach pin $interface_pins {
+    set sum [expr {$sum + [clock_arrival $pin $clock slow]}]
+  }
+  set target [expr {$sum / [llength $interface_pins] - $lead}]
+
+  # the chain ends in the row just outside the keep-out, below the pin in R0 and above it in MX
+  set first [[$inst findITerm [lindex $pins 0]] getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$first xMin] + [$first xMax]) / 2}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $halo : [$box yMin] - $halo - [$tap_master getHeight]}]
+  regsub -all {\W+} [$inst getName] _ base
+
+  # candidate points: pins of ungated tree nets, with their arrival before any tap from the SRAM's old net that can take one more load
+  set candidates {}
+  set pending [list $root]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set loads {}
+    set buffered {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffered $iterm
+      }
+    }
+    if {![llength $loads] || [llength $buffered] != [llength $loads]} {
+      continue
+    }
+    foreach iterm $buffered {
+      set onward [[[$iterm getInst] findITerm X] getNet]
+      if {$onward ne "NULL"} {
+        lappend pending $onward
+      }
+    }
+    if {[llength $loads] < $cts_cluster_size} {
+      foreach iterm $loads {
+        set pin_box [[$iterm getInst] getBBox]
+        set hook_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set hook_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        lappend candidates [list $net $iterm [expr {abs($hook_x - $x) + abs($hook_y - $y)}] $hook_x $hook_y \
+          [clock_arrival [iterm_pin $iterm] $clock slow]]
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    error "no tree net can take a tap for [$inst getName]"
+  }
+
+  # Each try picks a point and a number of stages, and the next one corrects the stage delay by what the last one measured.
+  set stage_delay [expr {$sram_tap_stage_delay * 1e-9}]
+  set stage_length [expr {$sram_tap_stage_length * $dbu}]
+  set tried {}
+  set chain {}
+  set best ""
+  for {set round 0} {$round < $sram_tap_tries} {incr round} {
+    set choice ""
+    set error_best ""
+    foreach candidate $candidates {
+      lassign $candidate net iterm distance hook_x hook_y hook
+      set least [expr {max(1, int(ceil($distance / $stage_length)))}]
+      set stages [expr {min($sram_tap_stages_max, max($least, round(($target - $hook) / $stage_delay)))}]
+      if {[dict exists $tried [$iterm getId],$stages]} {
+        continue
+      }
+      set error [expr {abs($hook + $stages * $stage_delay - $target) + $sram_tap_penalty * 1e-9 * $distance / $dbu / 100.0}]
+      if {$error_best eq "" || $error < $error_best} {
+        set error_best $error
+        set choice [list {*}$candidate $stages]
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice net iterm distance hook_x hook_y hook stages
+    dict set tried [$iterm getId],$stages 1
+    remove_tap_chain $chain
+    set chain [build_tap_chain $base $net $hook_x $hook_y $x $y $stages $inst $pins]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [clock_arrival [iterm_pin [$inst findITerm [lindex $pins 0]]] $clock slow]
+    set hook_now [clock_arrival [iterm_pin $iterm] $clock slow]
+    set stage_delay [expr {($arrival - $hook_now) / $stages}]
+    puts [format "tap [$inst getName] try %d: [$net getName], %.0f um, %d stages, tree %.3f ns, macro %.3f ns, target %.3f ns" \
+      $round [expr {double($distance) / $dbu}] $stages [expr {$hook_now * 1e9}] [expr {$arrival * 1e9}] [expr {$target * 1e9}]]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $choice]
+    }
+    if {abs($arrival - $target) <= $tolerance} {
+      break
+    }
+  }
+  lassign $best arrival choice
+  if {$choice ne [list $net $iterm $distance $hook_x $hook_y $hook $stages]} {
+    lassign $choice net iterm distance hook_x hook_y hook stages
+    remove_tap_chain $chain
+    set chain [build_tap_chain $base $net $hook_x $hook_y $x $y $stages $inst $pins]
+    estimate_parasitics -placement
+  }
+  lappend offsets [list $inst $pins $clock $interface_pins $net]
+}
+
+# clock tree built: port budgets count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slack $reports/6_cts_pre_repair_slack.txt
+
+# The scan enable and test mode are set free so that the shift paths, which share the tree, get their hold repaired too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $timing_dont_use
+unset_dont_use $hold_cells
+set hold_before [rsz::hold_buffer_count]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+# delay cells are slow to switch, and some drive SRAM inputs with their 0.6 ns limit
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "hold buffers [expr {[rsz::hold_buffer_count] - $hold_before}]"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# trunks on Metal4 and Metal5 under the double rule, leaves on the default one
+create_ndr -name $clock_trunk_rule -width [concat {*}[lmap layer $clock_trunk_layers { list $layer *2 }]] \
+  -spacing [concat {*}[lmap layer $clock_trunk_layers { list $layer *2 }]]
+set trunks 0
+set leaves 0
+foreach entry [clock_tree_nets] {
+  lassign $entry net trunk
+  if {$trunk} {
+    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+    incr trunks
+  } else {
+    $net setNonDefaultRule NULL
+    incr leaves
+  }
+}
+puts "$trunks trunk nets on $clock_trunk_rule, $leaves leaf nets on the default rule"
+
+save_stage 6_cts
+
+# reports at placement parasitics
+report_corner_slack $reports/6_cts_slack.txt
+sta::worst_slack_cmd max
+set report [open $reports/6_cts_sram_clocks.txt w]
+puts $report [format "%-50s %-11s %-40s %8s %10s %10s %9s %9s" sram pins tap corner sram_ns registers_ns offset_ns hold_bufs]
+foreach entry $offsets {
+  lassign $entry inst pins clock interface_pins net
+  set sram_pin [iterm_pin [$inst findITerm [lindex $pins 0]]]
+  # hold buffers on nets into the macro
+  set buffers 0
+  foreach iterm [$inst getITerms] {
+    set net_in [$iterm getNet]
+    if {$net_in eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach other [$net_in getITerms] {
+      if {[$other isOutputSignal] && [string match hold* [[$other getInst] getName]]} {
+        incr buffers
+      }
+    }
+  }
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $interface_pins {
+      set sum [expr {$sum + [clock_arrival $pin $clock $corner]}]
+    }
+    set registers [expr {$sum / [llength $interface_pins]}]
+    set sram [clock_arrival $sram_pin $clock $corner]
+    puts $report [format "%-50s %-11s %-40s %8s %10.3f %10.3f %9.3f %9d" [$inst getName] [join $pins ,] [$net getName] $corner \
+      [expr {$sram * 1e9}] [expr {$registers * 1e9}] [expr {($registers - $sram) * 1e9}] $buffers]
+  }
+}
+close $report
+puts [exec cat $reports/6_cts_sram_clocks.txt]
+
+report_clock_skew > $reports/6_cts_clocks.txt
+report_clock_latency >> $reports/6_cts_clocks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_cts_clocks.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/6_cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $reports/6_cts_paths.txt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $reports/6_cts_paths.txt
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $reports/6_cts_paths.txt

@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/timing.tcl
+
+read_corners {slow fast}
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $timing_dont_use
+unset_dont_use $hold_cells
+
+# Trunk nets take their layers from the clock range, and the adjustments leave room for the detailed router.
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+  -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+foreach {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $groute_iterations -congestion_report_file $reports/7_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack $reports/7_1_groute_pre_repair_slack.txt
+
+# Repair with global-route parasitics, shift paths included. The margin is wide because the extracted slow corner
+# has 12% more capacitance than the nominal rules, and its slews came out up to 30% above the global-route estimate.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $groute_repair_margin -cap_margin $groute_repair_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair_timing.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# antennas, by diodes beside the gates
+repair_antennas [lindex $antenna_cell 0] -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/7_1_antennas.txt
+
+save_stage 7_1_groute
+write_guides $build/7_1_groute.guide
+
+estimate_parasitics -global_routing
+report_corner_slack $reports/7_1_groute_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_1_groute_checks.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/7_1_groute_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/7_1_groute_paths.txt
