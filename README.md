@@ -10,28 +10,33 @@ bytes. One subchannel can go through the Forney deinterleaver and the
 RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
 `baguala_fec`, of about 32,000 instances and nine SRAM macros.
 
-![placed layout](runs/baguala_fec_placed.png)
+![routed layout](runs/baguala_fec_final.png)
 
-The block is **not signed off**. It has been synthesized and placed on its
-L-shaped floorplan; clock tree, routing and GDS are the next work.
+The block is **not signed off**. It has been taken to a routed GDS, and the
+first full sign-off run meets timing in both modes at every corner but
+leaves data slew, SRAM output load, typical-corner clock slew, crossing
+entries and scan-port budgets open, with DRC not yet judged
+(run [006-first-signoff](runs/006-first-signoff.rst)).
 
 ## Targets
 
-Figures name the run that made them; "placed" is run
-[002-ci-placement](runs/002-ci-placement.rst) at commit 425d5b0, "bench" the
-testbench's `workload` run in sign-off's bench check at the same commit.
+Figures name the run that made them (records in `runs/`, table in
+`runs/runs.csv`); "bench" is the testbench's `workload` run in sign-off's
+bench check at commit 425d5b0. The block has one level, so its flat timing
+is the level's own.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95 | WNS +0.379 ns placed, ideal clocks | open until routed and signed off |
-| hold | 50 ps uncertainty, fast corner | -0.680 ns placed at SRAM inputs (R11, answered at the clock tree) | open |
-| decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench) | met in simulation |
-| size | about 32,000 instances | 32,175 at synthesis, `ACS_UNITS` = 16 | met |
-| utilization over the L | 52% at the floorplan | 51.9% | met |
-| max transition | 1.2 ns data, 0.6 ns clock | no data violation placed; clock tree not built | open |
-| clock trunks | Metal4/Metal5, double width, none on default rules | tree not built | open |
-| static IR drop | 3% per rail | not measured | open |
-| port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | in the SDC; `signoff --early` passes | open until signed off |
+| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup WNS +0.106 ns routed and extracted, both modes (run 006) | met in sign-off's slack check |
+| hold | 50 ps uncertainty, fast corner too | +0.020 ns slow, +0.008 ns fast (run 006) | met |
+| decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench `workload`) | met in simulation |
+| size | about 32,000 instances | 32,175 at synthesis, `ACS_UNITS` = 16 (run 002) | met |
+| utilization over the L | 52% at the floorplan | 51.9% (run 002) | met |
+| max transition | 1.2 ns data, 0.6 ns clock | 137 data pins over 1.2 ns, worst 1.558 ns (run 006); own clock-slew check not run | open |
+| clock trunks | Metal4/Metal5, double width, none on default rules | double-width rule assigned to trunk nets in `flow/cts.tcl`; trunk report not run on the layout | open |
+| static IR drop | 3% per rail | 0.98% VSS, 0.05% VDD (run 006) | met |
+| port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check; scan ports carry functional delays without a budget | open |
+| DRC, LVS | kit's deck, no waiver | LVS passes; DRC not finished (run 006) | open |
 
 ## Layout of the repository
 
@@ -70,14 +75,15 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
     make place       # synthesis to detailed placement under build/
     make check-own-negative   # every own check on its bad input
 
-`.ci/run` installs numpy and runs `make ci`. The block has one level, so its
-flat timing is the level's own.
+`.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
+stage from a clean checkout to GDS and views, runs the sign-off command and
+the own checks, and fails if any of them fails.
 
 ## Open items
 
-The checks that CI runs all pass. The clock tree, routing, GDS, hand-off
-views and the full `signoff run` are not done, nor are scan stitching,
-coverage and gate-level simulation, so `signoff/pending` does not exist yet:
-it will hold each miss of the first full run with its figure. Known
-weaknesses of the design are listed in the specification, and the open
-points of verification in `doc/verification.rst`.
+The checks that CI runs all pass. Each miss of the first full sign-off run
+stands in `signoff/pending` with its figure. The project's own checks (clock
+tree slew, trunk report, TopMetal2 spacing, scan flush, four-state
+simulation) have not yet run on the routed layout, and the RTL is not yet
+frozen. Known weaknesses of the design are listed in the specification, and
+the open points of verification in `doc/verification.rst`.
