@@ -31,7 +31,8 @@ the slow corner and +0.008 ns at the fast one, in both modes. Passed:
 lock, design, size, structure, bench, antenna, placement, grid, parasitics,
 equiv, slack (39 items), corners, coverage, exceptions, constrained, macros,
 gatesim (20 items: both netlists, random and all-ones starts), power,
-routing, ir (static drop 0.98% on VSS, 0.05% on VDD), mutants, lvs and rtl.
+routing, ir (static drop 0.98% on VSS, 0.05% on VDD), mutants, lvs, rtl
+and drc (the kit's main and extra rules, 55 minutes).
 Failed, each listed in ``signoff/pending`` with its figure:
 
 .. code-block:: text
@@ -45,9 +46,8 @@ Failed, each listed in ``signoff/pending`` with its figure:
 The data slew and the SRAM output capacitance need repair after routing,
 with the read registers closer to the pins; the clock-pin slew at the typical
 corner sits on 26 leaves; the crossing entries were drafted after this run;
-the scan ports' functional delays must go. DRC with the kit's deck, main and
-extra rules, had not finished when this record was written, so it is not
-judged here. The VDD drop is far below the VSS drop, although each net is
+the scan ports' functional delays must go. ``record`` failed because
+``runs/signoff.csv`` does not exist yet. The VDD drop is far below the VSS drop, although each net is
 fed over its own 46 pin shapes on TopMetal1; the cause was not looked into.
 
 Not run on this layout: the project's own checks (clock-tree slew at every

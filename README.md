@@ -15,7 +15,7 @@ RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
 The block is **not signed off**. It has been taken to a routed GDS, and the
 first full sign-off run meets timing in both modes at every corner but
 leaves data slew, SRAM output load, typical-corner clock slew, crossing
-entries and scan-port budgets open, with DRC not yet judged
+entries and scan-port budgets open; DRC and LVS pass
 (run [006-first-signoff](runs/006-first-signoff.rst)).
 
 ## Targets
@@ -36,7 +36,7 @@ is the level's own.
 | clock trunks | Metal4/Metal5, double width, none on default rules | double-width rule assigned to trunk nets in `flow/cts.tcl`; trunk report not run on the layout | open |
 | static IR drop | 3% per rail | 0.98% VSS, 0.05% VDD (run 006) | met |
 | port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check; scan ports carry functional delays without a budget | open |
-| DRC, LVS | kit's deck, no waiver | LVS passes; DRC not finished (run 006) | open |
+| DRC, LVS | kit's deck, no waiver | both pass (run 006) | met |
 
 ## Layout of the repository
 
