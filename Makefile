@@ -155,8 +155,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	cd $(BUILD) && $(RUN) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd routed=6_final.def -rd out=6_final.gds -rd lefs="$(KIT_LEFS)" \
 	  -rd gds="$(KIT_GDS)" -rd top=$(TOP) 2>&1 | tee $(LOGS)/8_gds.log
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.py
-	$(RUN) $(KLAYOUT) -zz -r flow/image.py -rd placed=$(BUILD)/6_final.def -rd out=$@ -rd lefs="$(KIT_LEFS)"
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/final_image.py
+	$(RUN) $(KLAYOUT) -zz -r flow/final_image.py -rd gds=$(BUILD)/6_final.gds -rd out=$@
 
 # hand-off views: abstract, Liberty a corner a session, netlist, constraints
 $(BUILD)/views/baguala_fec.lef: $(BUILD)/6_final.gds flow/views.tcl
@@ -222,11 +222,13 @@ check-flow-faults: $(BUILD)/4_pdn.odb
 
 # Sign-off and the own checks all run, and the target fails afterwards on any of them.
 SIGNOFF_OUT ?= build/signoff/baguala_fec
+# --record renews runs/signoff.csv, which the check 'record' compares against
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-derate check-floorplan
 signoff: views $(BUILD)/scan_chains.txt
 	@mkdir -p $(LOGS)
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	echo "signoff: $$(tail -1 $(LOGS)/signoff.log)"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1; then echo "$$check: pass"; \

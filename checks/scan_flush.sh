@@ -57,6 +57,40 @@ for model in "${models[@]}"; do
   [ -r "$model" ] || fail "cannot read $model"
 done
 
+# Clock buffers have no delay in Icarus, so a flop deeper in the tree samples SCD on a
+# later delta of the same edge, after the flop ahead of it has changed Q, and the chain
+# loses a bit. The run therefore uses a copy of the kit model with 0.1 ns on Q and Q_N
+# of every flop, which puts each Q change after the whole edge.
+python3 - "$cells/sg13g2_stdcell.v" "$work/sg13g2_stdcell.v" <<'EOF' || exit 1
+import re, sys
+
+source, target = sys.argv[1:3]
+text = open(source).read()
+flops = 0
+
+
+def delay_outputs(found):
+    global flops
+    body = found[0]
+    if not re.search(r"^\s*ihp_dff\w*\s*\(", body, re.M):
+        return body
+    body, count = re.subn(r"^(\s*buf)(\s*\(\s*Q(?:_N)?\s*,)", r"\1 #0.1\2", body, flags=re.M)
+    if count == 0:
+        print(f"scan_flush: FAIL no Q output found in flop model {found[1]} of {source}")
+        sys.exit(1)
+    flops += 1
+    return body
+
+
+text = re.sub(r"^module\s+(\w+)\b.*?^endmodule\b", delay_outputs, text, flags=re.M | re.S)
+if flops == 0:
+    print(f"scan_flush: FAIL no flop model found in {source}")
+    sys.exit(1)
+open(target, "w").write(text)
+print(f"scan_flush: {flops} flop models with 0.1 ns on Q")
+EOF
+models[0]=$work/sg13g2_stdcell.v
+
 # testbench: every clock at the shift period, resets off, scan_en and test_mode high, a marked 0011 pattern into each chain
 python3 - "$design" "$chains" "$top" "$period" "$work" "${netlist[@]}" <<'EOF' || exit 1
 import json, re, sys

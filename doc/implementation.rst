@@ -450,8 +450,8 @@ Routing
 ``flow/groute.tcl`` routes globally with capacity adjustments of 0.65 on
 Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which hold for global
 routing only, and stops on any overflow. It repairs slew and capacitance again on global-route parasitics, with 30%
-margin because the extracted slow corner came out up to 30% over the
-global-route estimate, then setup and hold, with incremental routing after each
+margin and with Metal4 and Metal5 taken at Metal3's capacitance
+(0.183 fF/um), then setup and hold on the platform's own values, with incremental routing after each
 legalization, and puts ``sg13g2_antennanp`` diodes beside gates whose nets
 break the antenna rule (five rounds, 30% ratio margin).
 
@@ -459,6 +459,16 @@ break the antenna rule (five rounds, 30% ratio margin).
 up to 64 iterations. Antennas are checked after it, and each of up to three
 rounds of diodes is followed by another detailed route. Nothing is routed
 above Metal5, and TopMetal2 carries nothing of the block.
+
+The first routed layout had 137 pins over the 1.2 ns slew limit at the slow
+corner, on long nets from weak flops. One of them, 830 um from a read-data
+register to its load, was estimated at 78 fF and 0.54 ns after global
+routing, and extracted at 175 fF and 1.55 ns, because the detailed router
+took it off Metal5, whose capacitance per um the platform puts at half that
+of Metal2 to Metal4. The slew and load repair therefore takes the upper
+layers at Metal3's value. An ECO on the routed database was tried instead:
+the detailed router then took every net again, and trunk nets came out only
+partly annotated in the extraction, so it is not part of the flow.
 
 Final layout and views
 ----------------------
@@ -525,8 +535,8 @@ Stages
      - ``flow/route.tcl``
      - ``7_route.odb``, ``reports/7_2_*``
    * - ``8_final``
-     - ``flow/final.tcl``, ``flow/report.tcl``, ``flow/gds.py`` (KLayout),
-       ``flow/image.py``
+     - ``flow/final.tcl``, ``flow/report.tcl``, ``flow/gds.py`` and
+       ``flow/final_image.py`` (KLayout)
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``,
        ``6_final_CORNER.spef``, ``6_final.gds``, ``6_final.png``,
        ``reports/8_final_*.txt``
@@ -582,7 +592,11 @@ ideal clocks, the worst paths and the utilization over the L.
 
 ``BUILD`` names the build folder (``build/baguala_fec`` by default),
 ``DESIGN`` the design file, ``THREADS`` the thread count (4) and
-``SETTINGS_EXTRA`` a Tcl file sourced after the settings. A stage runs again
+``SETTINGS_EXTRA`` a Tcl file sourced after the settings, and
+``SIGNOFF_CONFIG`` and ``SIGNOFF_OUT`` the sign-off configuration and its
+output folder (``build/signoff/baguala_fec``). Detailed routing uses 8
+threads whatever ``THREADS`` says, and stops after ``ROUTE_TIMEOUT`` seconds
+(four hours). A stage runs again
 when the content of one of its inputs changes: each stage keeps a hash of its
 inputs in ``stamps/`` and rewrites it only when the hash differs.
 

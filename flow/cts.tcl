@@ -31,7 +31,7 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
@@ -162,6 +162,46 @@ foreach entry [clock_tree_nets] {
     incr spread
   }
 }
+# The builder also left some leaf buffers by the root of their subtree, up to 900 um from their registers, and those
+# clock pins saw 160 ps of slew at the typical corner. Such a buffer is moved to the centre of its registers, and the
+# dummy loads that balanced it where it stood are dropped.
+set moved 0
+set reach [expr {round($cts_leaf_reach * $dbu)}]
+foreach entry [clock_tree_nets] {
+  lassign $entry net trunk registers tree idle
+  if {$trunk || ![llength $registers]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers]}]
+  set box [$driver getBBox]
+  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= $reach} {
+    continue
+  }
+  foreach iterm $idle {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+puts "$moved leaf buffers moved to their registers"
 puts "$spread parts of spread leaves hung on buffers of their own"
 puts "$mixed mixed clock nets split, $wide groups hung under nets over the fanout limit, $dropped dummy loads dropped"
 detailed_placement
@@ -368,7 +408,7 @@ set hold_before [rsz::hold_buffer_count]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 # delay cells are slow to switch, and some drive SRAM inputs with their 0.6 ns limit
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "hold buffers [expr {[rsz::hold_buffer_count] - $hold_before}]"
 

@@ -20,13 +20,18 @@ global_route -congestion_iterations $groute_iterations -congestion_report_file $
 estimate_parasitics -global_routing
 report_corner_slack $reports/7_1_groute_pre_repair_slack.txt
 
-# Repair with global-route parasitics, shift paths included. The margin is wide because the extracted slow corner
-# has 12% more capacitance than the nominal rules, and its slews came out up to 30% above the global-route estimate.
+# Repair with global-route parasitics, shift paths included. Slew and load are repaired with wide margin and
+# pessimistic upper layers (see the settings), timing on the platform's own values.
+foreach {layer capacitance} $groute_repair_capacitance {
+  set_layer_rc -layer $layer -capacitance $capacitance
+}
+estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $groute_repair_margin -cap_margin $groute_repair_margin
+repair_design -slew_margin $groute_repair_margin -cap_margin $groute_repair_margin -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair_design.rpt
+source $platform_dir/setRC.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

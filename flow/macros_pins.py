@@ -161,11 +161,28 @@ for inst in placed:
 if placed:
     design.evalTclString(f"cut_rows -halo_width_x {number('macro_halo')} -halo_width_y {number('macro_halo')}")
 
-# Registers wired straight to a macro pin are placed against its pin edge, in rows just outside the keep-out
-# and in the order of their pins, then fixed. The global placer ignores placement regions, so it cannot be left to it.
+# Registers wired straight to a macro pin are placed against its pin edge, in rows just outside the keep-out, each in
+# the free slot nearest its pin, and then fixed. Read-data registers go first, because the SRAM outputs allow only
+# 64 fF. The global placer ignores placement regions, so it cannot be left to it.
 rows = sorted(block.getRows(), key=lambda row: (row.getOrigin()[1], row.getOrigin()[0]))
 taken = {}
 pinned = 0
+pin_edge_rows = int(setting("pin_edge_rows"))
+
+
+def free_slot(gaps, want, size):
+    best = None
+    for left, right in gaps:
+        if right - left < size:
+            continue
+        x = min(max(snap(want, site_width), left), snap(right - size, site_width))
+        if x < left:
+            continue
+        if best is None or abs(x - want) < abs(best - want):
+            best = x
+    return best
+
+
 for inst in placed:
     box = inst.getBBox()
     registers = {}
@@ -173,40 +190,53 @@ for inst in placed:
         net = iterm.getNet()
         if net is None or iterm.getSigType() in ("POWER", "GROUND"):
             continue
-        pin_x = iterm.getBBox().xMin()
+        pin_x = (iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2
         for other in net.getITerms():
             if fnmatch.fnmatchcase(other.getInst().getMaster().getName(), "sg13g2_*df*") and \
                     other.getMTerm().getName() in ("D", "Q") and other.getInst().getPlacementStatus() != "FIRM":
-                registers.setdefault(other.getInst(), pin_x)
+                first = registers.setdefault(other.getInst(), (1, pin_x))
+                if iterm.isOutputSignal():
+                    registers[other.getInst()] = (0, first[1])
     waiting = sorted(registers, key=lambda register: (registers[register], register.getName()))
     if inst.getOrient() == "R0":
         near = [row for row in rows if row.getBBox().yMax() <= box.yMin() - halo]
         near.reverse()
     else:
         near = [row for row in rows if row.getBBox().yMin() >= box.yMax() + halo]
-    for row in near:
-        if not waiting:
-            break
-        if row.getBBox().xMax() <= box.xMin() or row.getBBox().xMin() >= box.xMax():
-            continue
+    near = [row for row in near if row.getBBox().xMax() > box.xMin() and row.getBBox().xMin() < box.xMax()]
+    near = near[:pin_edge_rows]
+    for register in waiting:
+        size = register.getMaster().getWidth()
+        want = registers[register][1] - size // 2
+        choice = None
+        for depth, row in enumerate(near):
+            y = row.getBBox().yMin()
+            lower = max(row.getBBox().xMin(), box.xMin())
+            upper = min(row.getBBox().xMax(), box.xMax())
+            key = (y, lower, upper)
+            if key not in taken:
+                taken[key] = [(lower, upper)]
+            x = free_slot(taken[key], want, size)
+            if x is None:
+                continue
+            cost = abs(x - want) + depth * row_height
+            if choice is None or cost < choice[0]:
+                choice = (cost, row, x, key)
+        if choice is None:
+            sys.exit(f"macros_pins: no room along the pin edge of {inst.getName()} for {register.getName()}")
+        cost, row, x, key = choice
         y = row.getBBox().yMin()
-        cursor = max(row.getBBox().xMin(), box.xMin(), taken.get(y, 0))
-        limit = min(row.getBBox().xMax(), box.xMax())
-        while waiting:
-            register = waiting[0]
-            size = register.getMaster().getWidth()
-            x = max(cursor, min(snap(registers[register] - size // 2, site_width), snap(limit - size, site_width)))
-            if x + size > limit:
-                break
-            register.setOrient(row.getOrient())
-            register.setLocation(x, y)
-            register.setPlacementStatus("FIRM")
-            cursor = x + size
-            taken[y] = max(taken.get(y, 0), cursor)
-            waiting.pop(0)
-            pinned += 1
-    if waiting:
-        sys.exit(f"macros_pins: no room along the pin edge of {inst.getName()} for {len(waiting)} registers")
+        gaps = []
+        for left, right in taken[key]:
+            if left <= x and x + size <= right:
+                gaps += [(left, x), (x + size, right)]
+            else:
+                gaps.append((left, right))
+        taken[key] = [(left, right) for left, right in gaps if right > left]
+        register.setOrient(row.getOrient())
+        register.setLocation(x, y)
+        register.setPlacementStatus("FIRM")
+        pinned += 1
 print(f"{pinned} registers placed against macro pin edges")
 
 

@@ -25,7 +25,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Fanout trees of sg13g2_buf_1 cost 0.4 to 0.9 ns a level at the slow corner, so repair buffers start at buf_2.
 set_dont_use $repair_dont_use
 buffer_ports
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # detailed placement

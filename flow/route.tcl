@@ -1,25 +1,27 @@
 source $::env(FLOW_DIR)/kit.tcl
 
+set source 7_1_groute
+set target 7_route
 read_views slow
-read_db $build/7_1_groute.odb
+read_db $build/$source.odb
 set_thread_count $route_threads
 if {![grt::have_routes]} {
-  error "7_1_groute.odb holds no global route"
+  error "$source.odb holds no global route"
 }
 
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
   -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
 set route_arguments [list -droute_end_iter $route_iterations -verbose 1]
-detailed_route {*}$route_arguments -output_drc $reports/7_2_route_drc.rpt -drc_report_iter_step 10
+detailed_route {*}$route_arguments -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 10
 
 # Each round of diodes reroutes only the nets it touched, but still reruns the router's first passes.
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {![check_antennas -report_file $reports/7_2_antennas_$round.txt]} {
+  if {![check_antennas -report_file $reports/${target}_antennas_$round.txt]} {
     break
   }
   repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin
-  detailed_route {*}$route_arguments -output_drc $reports/7_2_route_drc_$round.rpt
+  detailed_route {*}$route_arguments -output_drc $reports/${target}_drc_$round.rpt
 }
-check_antennas -report_file $reports/7_2_antennas.txt
+check_antennas -report_file $reports/${target}_antennas.txt
 
-save_stage 7_route
+save_stage $target

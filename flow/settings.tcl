@@ -61,6 +61,8 @@ set signal_layers {Metal2 Metal3 Metal4 Metal5}
 
 # macros and pins
 set macro_halo 20.0
+# registers wired to a macro pin sit in this many rows beside its pin edge
+set pin_edge_rows 6
 set bank_gap 200.0
 set survivor_channel 120.0
 set survivor_east_margin 160.0
@@ -88,6 +90,8 @@ set macro_strap_pitch 20.0
 set place_density 0.60
 set repair_dont_use {sg13g2_buf_1 sg13g2_dlygate*}
 set repair_margin 10
+# longer nets get buffers whatever their estimated load, since the estimate can miss by half on long routes
+set repair_max_wire_length 500
 
 # scan chains, by clock in the order of their ports: scan_in[0] to [7] on clk_fec, [8] on clk_demod, [9] on ring_clk
 set scan_chains {clk_fec 8; clk_demod 1; ring_clk 1}
@@ -114,6 +118,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 300
 # widest leaf in um, corner to corner on either axis
 set cts_leaf_span 100
+# farthest a leaf buffer may stand from the centre of its registers, in um
+set cts_leaf_reach 100
 # SRAM inputs need up to 1.0 ns of hold at the slow corner, so their clock pins are tapped this far ahead of their registers
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.8
@@ -138,6 +144,9 @@ set hold_margin 0.05
 set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set groute_iterations 100
 set groute_repair_margin 30
+# Repair after global routing takes Metal4 and Metal5 at Metal3's capacitance in pF/um. The detailed router moved
+# long nets off Metal5, and their extracted load came out twice the estimate.
+set groute_repair_capacitance {Metal4 1.83e-4 Metal5 1.83e-4}
 set antenna_cell {sg13g2_antennanp A}
 set antenna_iterations 5
 set antenna_margin 30

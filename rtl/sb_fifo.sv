@@ -101,11 +101,12 @@ module sb_fifo (
     assign entry_write = write && write_bin[3:0] == entry;
     assign storage[43*entry +: 43] = word;
 
+    // Held shut in a reset of the write side alone, because the read side may still be taking this entry then.
     clock_gate u_gate (
       .clk        (clk_demod),
       .enable     (entry_write),
       .test_enable(scan_en),
-      .rst_n      (rst_demod_n),
+      .rst_n      (wr_ptr_rst_n),
       .gated_clk  (entry_clk)
     );
 

@@ -2,3 +2,5 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 001-trial-placement,2026-12-25,working tree after the first full RTL,5_place,clk_fec,0.379,0.000,-0.678,n/a,n/a,928906,0.527,ideal clocks; slow corner with derates; hold waits for the SRAM clock tap at CTS
 002-ci-placement,2026-12-25,425d5b0,5_place,clk_fec,0.379,0.000,-0.680,n/a,n/a,968164,0.528,make ci in a clean clone with an empty HOME; 19 min at 4 threads with mutants
 006-first-signoff,2026-12-25,5d74269,6_final,clk_fec,0.106,0.000,0.008,0,0,n/a,n/a,first routed GDS; sign-off timing at slow/typ/fast in func and shift; drc and lvs pass
+007-routed-eco,2026-12-25,working tree,7_route,clk_fec,0.045,0.000,-0.005,0,0,n/a,n/a,second routed layout before the ECO; 135 pins over the 1.2 ns slew limit at slow; flow report on extracted parasitics
+007-routed-eco,2026-12-25,working tree,7_2_eco,clk_fec,-0.027,-0.046,-0.121,0,0,n/a,n/a,after the ECO on the routed database: one slew miss left; hold worse and trunk nets partly annotated; ECO dropped
