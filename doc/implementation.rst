@@ -136,10 +136,15 @@ Each macro has a keep-out of 20 um on every side, which holds a hard placement
 blockage and no rows. The 200 um pockets between the banks keep their rows for
 the bank port registers. Registers wired straight to a macro pin (the bank
 request and read-data registers, the survivor write registers) are placed in
-the rows just outside the keep-out of that pin edge, in the order of the pins,
-before global placement. The global placer ignores placement regions, which
-left the read-data register of bank 0 in the south band 1.1 ns of wire away
-from its pins when it was tried.
+the six rows just outside the keep-out of that pin edge before global
+placement, each in the free slot nearest its pin, read-data registers first.
+The global placer ignores placement regions, which left the read-data
+register of bank 0 in the south band 1.1 ns of wire away from its pins when
+it was tried. Filled in pin order one row at a time, the rows pushed each
+register along by the widths of those before it, so that a bank's read-data
+registers stood 110 um from their pins on average and up to 300 um, and nine
+``A_DOUT`` pins drove more than their 64 fF limit in run 006. With the nearest
+free slot every bank register is within 40 um of its pin.
 
 The macro stage stops on a macro that overlaps another, lies off the
 manufacturing grid, outside the die or in the notch, or is turned to anything
@@ -395,7 +400,10 @@ a net beside tree buffers, those registers get a leaf buffer of their own.
 Where a leaf of a gated branch spreads its registers over more than 100 um
 (up to 950 um was seen, with 221 ps of clock slew at the typical corner
 against 150 ps), it is cut in halves across its longer side until each part
-fits, and each part gets a buffer of its own. A dummy load that the builder
+fits, and each part gets a buffer of its own. A leaf buffer that the
+builder left near the root of its subtree, more than 100 um from the centre
+of its registers (900 um in run 007, with 159 ps at the typical corner), is
+moved to that centre, and the dummy loads beside it are removed. A dummy load that the builder
 added to a net already at the fanout limit is removed. Every clock net is
 then a trunk, which drives tree cells only, or a leaf, which drives register
 or macro clock pins only.
@@ -554,7 +562,9 @@ logic, registers, clock gates, buffers and ties apart. The placement stage
 places globally at a density of 0.60, buffers the ports, repairs slew,
 capacitance and fanout with 10% margin and with buffers of ``sg13g2_buf_2``
 and up (trees of ``sg13g2_buf_1`` cost 0.4 to 0.9 ns a level at the slow
-corner), and places in detail. The case analysis on ``scan_en`` and
+corner), and places in detail. Every repair of slew and load, here and after
+the tree and global routing, also buffers nets longer than 500 um, because
+the load of a long net can come out at twice its estimate once it is routed. The case analysis on ``scan_en`` and
 ``test_mode`` is lifted during that repair, because the resizer leaves a
 constant net unbuffered, and the 159 clock gate enables of ``scan_en`` then
 had 6.6 ns of slew. The stage reports give the worst setup and hold slack and

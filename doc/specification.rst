@@ -1136,7 +1136,10 @@ bypasses the synchronizers. The FIFO pointers and their synchronized copies
 are cleared only while both ``demod_rst_n`` and ``fec_rst_n`` are low, through
 two more reset synchronizers, one in each domain. A reset of one side alone
 therefore never moves a pointer that the other side is reading; the read side
-discards the words written before it. The two resets must overlap for at
+discards the words written before it. The entries' clock gates open for
+reset only while both sides are in reset, and not in a ``demod_rst_n``
+alone, because the read side still takes words in the two or three
+``clk_fec`` cycles before its synchronizer shows the reset. The two resets must overlap for at
 least four ``clk_demod`` cycles when both are asserted, because a shorter
 overlap can clear one pointer and not the other. The effects of each reset at
 the ports, and their minimum lengths, are in :doc:`interface`.

@@ -51,8 +51,8 @@ set outline_grid_y 4.2
 set core_margin_x 4.8
 set core_margin_y 3.78
 set output_edge_min 620
-# width and height in um once the outline is frozen, empty while it follows synthesis
-set frozen_outline {}
+# outline in um, frozen at RTL freeze; when empty it follows synthesis
+set frozen_outline {3499.2 2478.0}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
