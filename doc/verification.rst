@@ -93,6 +93,13 @@ outcome to timing, the case holds only what is fixed:
   out, and the number left out must equal the rise of ``msc_overruns``.
 * Counters that depend on the lost words are checked against the range
   over all outcomes.
+* A word still in the input register when ``demod_rst_n`` falls is cleared
+  with it, so it never counts. The short CIFs of ``reset_demod`` end with
+  such a word of CU 1000. A FIFO entry overwritten with it during the reset
+  can be read in the two or three ``clk_fec`` cycles before the read side
+  sees the reset, and then counts a framing error, so ``framing_errors``
+  is checked exactly there. This is a check at the ring port, not on the
+  FIFO's read interface.
 
 Counters are checked exactly against the model at the end of each case, and
 after each fault in ``framing``. ``vit_busy_cycles`` must lie between 2 and
@@ -118,6 +125,9 @@ would not catch the fault that it is aimed at:
   uncorrectable.
 * ``overflow``: stale soft values in place of the lost ones must change
   frames that are checked exactly.
+* ``reset_demod``: the word of CU 1000, read in place of the last word
+  written before any one of the six short-CIF resets, must raise
+  ``framing_errors`` above its value in every outcome.
 
 Input stream entries (64 bits):
 
@@ -231,8 +241,12 @@ count, and exits with an error if any run fails. The build goes to
      - ``demod_rst_n`` at its minimum length in seven CIFs, 0 to 3 cycles
        after a word and at 0.3 ns to 6.3 ns after the edge; a reset whose
        synchronizer edges carry two ``sb_cif_start`` words, followed by a
-       CIF start on the third edge; a reset that hides a CIF start
-     - R5, R6, C2, C4, first word after the reset
+       CIF start on the third edge; a reset that hides a CIF start; six
+       short CIFs, each cut 0.23 ns before a ``clk_demod`` edge right after
+       a burst of 12 words and a word of CU 1000, at phases a sixth of a
+       ``clk_fec`` period apart, then ``framing_errors`` read
+     - R5, R6, C2, C4, first word after the reset, FIFO entries held in a
+       ``demod_rst_n`` alone
    * - ``reset_fec``
      - in six CIFs at 1 ns to 46 ns after a word: ``fec_rst_n`` at its
        minimum length alone, with ``demod_rst_n``, and all three resets for 8

@@ -808,7 +808,7 @@ def reset_ring():
 
 
 def reset_demod():
-    case = Case("reset_demod", "input reset mid-CIF at each cycle of a word crossing, first word after it, one that hides a CIF start")
+    case = Case("reset_demod", "input reset mid-CIF at each cycle of a word crossing, first word after it, one that hides a CIF start, FIFO entries held through it")
     table = Table([Subchannel(50, 4, EEP_A, 3), Subchannel(10, 4, EEP_A, 3)])
     transmitter, soft, _ = traffic(table, 59, seed=21, noise=1.0)
     cus = [10, 11, 12, 13, 50, 51, 52, 53]
@@ -842,7 +842,49 @@ def reset_demod():
             case.send(words[6:])
             continue
         case.send(words)
+
+    # short CIFs cut right after a burst
+    # The word of CU 1000 is still in the input register when the reset falls,
+    # 0.23 ns before the next clk_demod edge, so it is never written. A FIFO
+    # entry overwritten with it in the reset can be read before the read side
+    # sees the reset, and the word then counts a framing error.
+    junk = Word(False, 1000, 0x5A5A5A5A)
+    burst = soft_words(np.zeros((864, 64), dtype=np.int8), cus)[:12]
+    trials = []
+    for _ in range(6):
+        # 1,567 clk_demod cycles between resets move each one on by a sixth
+        # of a clk_fec period, so the six cover every phase of the read side.
+        # The gap also lets the decoder clear the two erased groups.
+        case.idle(1567 - len(burst) - 1 - 6)
+        case.send(burst)
+        case.word(junk, counted=False, accepted=False)
+        case.demod_reset([None] * 6, delay_ps=7400)
+        trials.append(case.events[-1])
+    case.idle(1600)
+    with case.pause():
+        case.wait_ring(20)
+        case.read()
+        case.check_model(F_FRAMING)
     case.finish()
+
+    # the word of CU 1000 taken in place of the last word before a reset must show
+    def framing(replaced):
+        flat = []
+        for event in case.events:
+            if isinstance(event, Either):
+                taken = event.choices[0]
+                if event is replaced:
+                    taken = taken[:-2] + [junk] + taken[-1:]
+                flat += taken
+            else:
+                flat.append(event)
+        return case.simulate(flat)[0].status.framing_errors
+
+    allowed = {case.simulate(events)[0].status.framing_errors for events in case.variants()}
+    for trial in trials:
+        if framing(trial) <= max(allowed):
+            raise SystemExit("reset_demod: a FIFO entry overwritten in the reset would not raise framing_errors")
+    case.note = f"framing_errors {sorted(allowed)} in every outcome, one more with a FIFO entry overwritten in a reset"
     return case
 
 
