@@ -153,7 +153,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/8_final
 # The DEF names its LEFs by path, and KLayout reads them from the DEF's folder, so the stream runs there.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	cd $(BUILD) && $(RUN) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd routed=6_final.def -rd out=6_final.gds -rd lefs="$(KIT_LEFS)" \
-	  -rd gds="$(KIT_GDS)" -rd top=$(TOP) 2>&1 | tee $(LOGS)/8_gds.log
+	  -rd gds="$(KIT_GDS)" -rd top=$(TOP) 2>&1 | tee $(abspath $(LOGS))/8_gds.log
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/final_image.py
 	$(RUN) $(KLAYOUT) -zz -r flow/final_image.py -rd gds=$(BUILD)/6_final.gds -rd out=$@
