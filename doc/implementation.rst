@@ -440,6 +440,11 @@ rule and every signal layer. The builder's own rule is turned off
 buffers stand in rows, so its trunk runs in the logic band and the pockets,
 and Metal5 over the SRAMs stays with the grid.
 
+The detailed router treats the guides as a preference. In run 008, 46 of 967
+trunk nets left them for 5 to 42 um of Metal2 or Metal3 more than 10 um from
+a pin, mostly short nets between neighbouring tree buffers, and the trunk
+report fails on them. The rule itself holds on every trunk net.
+
 Timing repair
 ~~~~~~~~~~~~~
 

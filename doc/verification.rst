@@ -279,6 +279,65 @@ Both rest on the definition of ``vit_busy_cycles`` in :doc:`interface`,
 which leaves out cycles in which the branch-metric stage had no input, so
 they measure the decoder and not the input rate.
 
+Layout checks of the project
+----------------------------
+
+``make signoff`` runs these after the sign-off command, on the final
+database, netlist and GDS, and fails if one of them fails. ``make
+check-own-negative`` runs each on its bad input from ``tests/cases/checks``
+and fails unless each fails there for the fault planted in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - measures
+     - run 008
+   * - ``check-clock-slew``
+     - ``checks/clock_slew.tcl``
+     - slew at every pin of the clock trees (buffers, gates, macro and
+       register clock pins) at each corner and mode, in a session each,
+       against 0.6 ns
+     - pass, worst 0.275 ns at the slow corner
+   * - ``check-trunks``
+     - ``checks/trunk_report.py``
+     - layer and width of every trunk net, none on the default rule, no
+       wire off Metal4 and Metal5 more than 10 um from a pin
+     - fail, 46 of 967 nets off Metal4 and Metal5 (worst 42.4 um)
+   * - ``check-tm2``
+     - ``checks/tm2_spacing.py``
+     - the block's own TopMetal2 use and the kit's TM2.bR spacing in the GDS
+     - pass, no TopMetal2 shape
+   * - ``check-util-l``
+     - ``checks/utilization_l.py``
+     - cells and macros over the area of the L at the floorplan, 51% to 53%
+     - pass, 51.91%
+   * - ``check-four-state``
+     - ``checks/four_state.sh``
+     - Icarus runs of the RTL and of the routed netlist from unknown
+       registers: no control output unknown after reset
+     - pass
+   * - ``check-scan-flush``
+     - ``checks/scan_flush.sh``
+     - a marked pattern shifted through every chain of the routed netlist
+       at 40 ns, each chain's length equal to its count of scan flops
+     - pass, 10 chains
+   * - ``check-derate``
+     - ``checks/check_derate.tcl``
+     - the aging derate on every cell arc in both modes' SDC
+     - pass
+   * - ``check-floorplan``
+     - ``checks/check_floorplan.py``
+     - utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed design against the settings
+     - pass
+
+The scan flush runs the kit's cell models with a 0.1 ns delay on each flop
+output. Without it, a zero-delay run lost a bit wherever a flop was clocked
+three or more buffer levels after the flop that feeds it, and seven chains
+came out short.
+
 Not covered
 -----------
 

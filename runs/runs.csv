@@ -4,3 +4,6 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 006-first-signoff,2026-12-25,5d74269,6_final,clk_fec,0.106,0.000,0.008,0,0,n/a,n/a,first routed GDS; sign-off timing at slow/typ/fast in func and shift; drc and lvs pass
 007-routed-eco,2026-12-25,working tree,7_route,clk_fec,0.045,0.000,-0.005,0,0,n/a,n/a,second routed layout before the ECO; 135 pins over the 1.2 ns slew limit at slow; flow report on extracted parasitics
 007-routed-eco,2026-12-25,working tree,7_2_eco,clk_fec,-0.027,-0.046,-0.121,0,0,n/a,n/a,after the ECO on the routed database: one slew miss left; hold worse and trunk nets partly annotated; ECO dropped
+008-rtl-freeze-signoff,2026-12-25,26f4175,5_place,clk_fec,0.717,0.000,-0.679,n/a,n/a,978165,0.530,make signoff in a clean clone; ideal clocks; hold waits for the SRAM clock taps
+008-rtl-freeze-signoff,2026-12-25,26f4175,7_1_groute,clk_fec,1.172,0.000,0.050,0,n/a,n/a,n/a,after slew and timing repair on global-route parasitics; hold at the fast corner
+008-rtl-freeze-signoff,2026-12-25,26f4175,6_final,clk_fec,0.488,0.000,0.011,0,0,1160819,n/a,sign-off at slow/typ/fast in func and shift; no slew or load miss; drc and lvs pass

@@ -12,31 +12,39 @@ RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
 
 ![routed layout](runs/baguala_fec_final.png)
 
-The block is **not signed off**. It has been taken to a routed GDS, and the
-first full sign-off run meets timing in both modes at every corner but
-leaves data slew, SRAM output load, typical-corner clock slew, crossing
-entries and scan-port budgets open; DRC and LVS pass
-(run [006-first-signoff](runs/006-first-signoff.rst)).
+Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 008,
+drawn from its GDS by `flow/final_image.py`. The grey boxes are the SRAMs.
+
+The block is **not signed off**. The RTL and the outline are frozen (run
+[008](runs/008-rtl-freeze-signoff.rst), commit 26f4175). `make signoff` on a
+clean checkout builds the GDS, and the sign-off command gives SIGNOFF PASS
+on it (29 checks passed, lock checked apart in the project's own tree).
+Of the project's own checks, the trunk report fails: 46 of 967 clock trunk
+nets carry short stretches of Metal2 or Metal3 (up to 42 um) away from their
+pins, although every one of them is on the double-width rule. It stands in
+`signoff/pending`.
 
 ## Targets
 
 Figures name the run that made them (records in `runs/`, table in
-`runs/runs.csv`); "bench" is the testbench's `workload` run in sign-off's
-bench check at commit 425d5b0. The block has one level, so its flat timing
-is the level's own.
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`); "bench" is the
+testbench's `workload` run in sign-off's bench check. The block has one
+level, so its flat timing is the level's own.
 
-| target | specification | measured | status |
+| target | specification | measured (run 008, sign-off on extracted parasitics) | status |
 |---|---|---|---|
-| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup WNS +0.106 ns routed and extracted, both modes (run 006) | met in sign-off's slack check |
-| hold | 50 ps uncertainty, fast corner too | +0.020 ns slow, +0.008 ns fast (run 006) | met |
-| decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench `workload`) | met in simulation |
-| size | about 32,000 instances | 32,175 at synthesis, `ACS_UNITS` = 16 (run 002) | met |
-| utilization over the L | 52% at the floorplan | 51.9% (run 002) | met |
-| max transition | 1.2 ns data, 0.6 ns clock | 137 data pins over 1.2 ns, worst 1.558 ns (run 006); own clock-slew check not run | open |
-| clock trunks | Metal4/Metal5, double width, none on default rules | double-width rule assigned to trunk nets in `flow/cts.tcl`; trunk report not run on the layout | open |
-| static IR drop | 3% per rail | 0.98% VSS, 0.05% VDD (run 006) | met |
-| port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check; scan ports carry functional delays without a budget | open |
-| DRC, LVS | kit's deck, no waiver | both pass (run 006) | met |
+| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.488 ns, both modes | met |
+| hold | 50 ps uncertainty, fast corner too | +0.056 ns slow, +0.011 ns fast | met |
+| decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench) | met in simulation |
+| size | about 32,000 instances | 32,027 cells at synthesis, `ACS_UNITS` = 16 | met |
+| utilization over the L | 52% at the floorplan | 51.91% | met |
+| max transition, data | 1.2 ns | no pin over at any corner | met |
+| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.275 ns worst tree pin at slow (own check); no register clock pin over 150 ps | met |
+| clock trunks | Metal4/Metal5, double width, none on default rules | all 967 on the double-width rule; 46 with up to 42 um on Metal2/Metal3 | open |
+| static IR drop | 3% per rail | 1.03% worst rail | met |
+| port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check | met |
+| DRC, LVS | kit's deck, no waiver | both pass | met |
+| TopMetal2 | left to the chip | no shape (own check) | met |
 
 ## Layout of the repository
 
@@ -76,14 +84,15 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
     make check-own-negative   # every own check on its bad input
 
 `.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
-stage from a clean checkout to GDS and views, runs the sign-off command and
-the own checks, and fails if any of them fails.
+stage from a clean checkout to GDS and views (about an hour at 4 threads),
+runs the sign-off command and the own checks (another hour), and fails if any
+of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`.
 
 ## Open items
 
-The checks that CI runs all pass. Each miss of the first full sign-off run
-stands in `signoff/pending` with its figure. The project's own checks (clock
-tree slew, trunk report, TopMetal2 spacing, scan flush, four-state
-simulation) have not yet run on the routed layout, and the RTL is not yet
-frozen. Known weaknesses of the design are listed in the specification, and
-the open points of verification in `doc/verification.rst`.
+The checks that CI runs all pass. What is open stands in `signoff/pending`
+with its figure: the trunk report. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. Known weaknesses of the
+design are listed in the specification, and the open points of verification
+in `doc/verification.rst`.
