@@ -141,7 +141,12 @@ Metal3 more than 10 um from a pin, mostly short nets between neighbouring
 tree buffers. The global router gave them Metal4 and Metal5 guides (7.2 um
 tiles), and the detailed router left the guides, for example 42 um on Metal3
 beside ``clkbuf_4_13_0_u_ring_regs.config_clk``. Every trunk net is on the
-double-width rule. A remedy was not tried in this run.
+double-width rule. One remedy was tried on this run's routed database, outside
+the flow: the 46 nets' wires were destroyed and ``detailed_route`` run again
+with the same guides (5 minutes at 8 threads, no violation). The trunk report
+then found 181 nets off Metal4 and Metal5, because the router also took up
+their neighbours and routed them no better, as in the ECO of run 007. The
+routed database of the flow was kept.
 
 Not checked: why the VSS drop (1.03%) is so much larger than the VDD drop.
 The fast-corner hold slack of 11 ps has little margin.
