@@ -88,9 +88,13 @@ exactly 52%. The figures from the synthesis of 25 December 2026 (build folder
      - 51.8%
 
 The die and the core are both L polygons, so rows exist only in the L. The
-core is inset by 4.8 um in x and 3.78 um (one row) in y. The notch also gets a
-hard placement blockage and a routing obstruction on every routing layer, so
-that no cell, wire or strap of this block lands there. Tracks on Metal1 to
+core is inset by 4.8 um in x and 3.78 um (one row) in y. Under the notch the
+inset is rounded up to the next row boundary (4.2 um at the frozen outline,
+so the east leg ends at y 1360.80 um). Left off the row grid, that edge is
+rounded up by ``initialize_floorplan``, and the extra row's top rail lies
+0.2 um from the notch, where the grid places neither rail nor via. The notch
+also gets a hard placement blockage and a routing obstruction on every routing
+layer, so that no cell, wire or strap of this block lands there. Tracks on Metal1 to
 Metal5 have a pitch of 0.48 um in x and 0.42 um in y, on the grid of the cells.
 
 Every flop is swapped for its scan twin by ``scan_replace`` at the floorplan,
@@ -213,6 +217,10 @@ left to the chip. The SRAM pins ``VDD!`` and ``VDDARRAY!`` join VDD and
 2048x64 bank, so the 20 um stripe pitch is what gives it a via, and a coarser
 pitch leaves it open. The grid stage stops on a supply pin that is on no net,
 and on any shape of VDD or VSS that ``check_power_grid`` finds unconnected.
+That check passes a row edge without a rail when the cells and the fill of the
+row join it to a rail further on. ``flow/grid_report.tcl`` counts vias per
+layer pair, straps, row edges without a full rail and SRAM pin vias for each
+net of a database.
 
 Constraints
 -----------
