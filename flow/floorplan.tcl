@@ -41,8 +41,8 @@ set notch_y [expr {round((1.0 - $notch_height_share) * $height / $outline_grid_y
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
 # The core edge under the notch goes down onto a row boundary. initialize_floorplan rounds it up to the next
-# row, and that row's top rail then lies beyond the TopMetal1 straps, which stop 1.64 um short of the notch
-# obstruction, so the rail gets no via in the east leg.
+# row, whose top rail then sits 0.2 um from the notch obstruction, where pdngen draws no rail and the TopMetal1
+# straps do not reach. The cells of that row then hang on their own abutted rails.
 foreach lib [[ord::get_db] getLibs] {
   set core_site [$lib findSite $site]
   if {$core_site ne "NULL"} {

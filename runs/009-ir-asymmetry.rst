@@ -51,7 +51,10 @@ Fix
 boundary below, at 1360.80 um, 4.2 um from the notch. The east leg ends
 with the R0 row 358, whose VDD rail at 1360.80 um runs the full width with a
 via stack at every VDD strap. The floorplan, macro, grid and placement stages
-were rerun on the run 008 netlist in a separate build folder. ``flow/pdn.tcl`` did not change.
+were rerun on the run 008 netlist in a separate build folder. The project's
+floorplan check and its L utilization check (51.91%) pass on the result, and
+placement ends with the run 008 ``clk_fec`` slack of +0.717 ns and
+978,408 um2 of cells (978,165 um2 in run 008). ``flow/pdn.tcl`` did not change.
 
 ``flow/grid_report.tcl`` counted the grid in the run 008 grid database (its
 final database gives the same counts) and in the new one:
