@@ -50,7 +50,8 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
-set core_notch_y [expr {$core_margin_y + floor(($notch_y - 2 * $core_margin_y) / $row_height + 1e-6) * $row_height}]
+set core_notch_rows [expr {int(floor(($notch_y - 2 * $core_margin_y) / $row_height + 1e-6))}]
+set core_notch_y [expr {round(($core_margin_y + $core_notch_rows * $row_height) * $dbu) / double($dbu)}]
 
 # l-shaped die and core, the notch cut out of the north-east corner
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
