@@ -29,9 +29,9 @@ The core under the notch was asked for at y 1361.22 um (the notch at
 at 1364.58 um carries VSS, 0.20 um from the notch. ``pdngen`` drew no rail
 there (the Metal1 spacing table asks 0.60 um beside a shape as wide as the
 notch obstruction), and the TopMetal1 straps stop at 1363.36 um, 1.64 um
-short of the notch. The cells of that row were therefore joined to VSS only through
-their own abutted rail shapes and the fill, over 1397 um to the rail end at
-x 2097.38 um. ``check_power_grid`` and the PSM connectivity check passed,
+short of the notch. The cells of that row were therefore joined to VSS only
+through their own abutted rail shapes and the fill, over 1397 um to the rail
+end at x 2097.38 um. ``check_power_grid`` and the PSM connectivity check passed,
 because the fill closes the chain. Before fill the chain is open, and an
 analysis of the placed database stops with ``PSM-0069`` on VSS::
 
@@ -39,10 +39,11 @@ analysis of the placed database stops with ``PSM-0069`` on VSS::
    [ERROR PSM-0069] Check connectivity failed on VSS.
 
 The grid itself is symmetric. Via counts differ by at most 2.3% between the
-nets, and in both directions from one layer pair to the next. Every SRAM supply pin is on its net (``VDDARRAY!`` and ``VDD!`` on
-VDD, ``VSS!`` on VSS), and a Metal4 to Metal5 via lands on each of their
-Metal4 shapes. VDD escaped only because the row is MX. With one more or one
-fewer row, the same edge would have carried VDD.
+nets, and in both directions from one layer pair to the next. Every SRAM
+supply pin is on its net (``VDDARRAY!`` and ``VDD!`` on VDD, ``VSS!`` on
+VSS), and a Metal4 to Metal5 via lands on each of their Metal4 shapes. VDD
+escaped only because the extra row is MX. Had it been R0, its top edge would
+have carried VDD.
 
 Fix
 ---
@@ -54,7 +55,8 @@ via stack at every VDD strap. The floorplan, macro, grid and placement stages
 were rerun on the run 008 netlist in a separate build folder. The project's
 floorplan check and its L utilization check (51.91%) pass on the result, and
 placement ends with the run 008 ``clk_fec`` slack of +0.717 ns and
-978,408 um2 of cells (978,165 um2 in run 008). ``flow/pdn.tcl`` did not change.
+978,408 um2 of cells (978,165 um2 in run 008). ``flow/pdn.tcl`` did not
+change.
 
 ``flow/grid_report.tcl`` counted the grid in the run 008 grid database (its
 final database gives the same counts) and in the new one:
