@@ -48,7 +48,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place scan cts groute route final views signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place scan cts groute route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -61,7 +61,6 @@ cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_1_groute.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
-views: $(BUILD)/views/baguala_fec.lef
 
 # synthesis
 $(STAMPS)/1_synth: FORCE
@@ -158,14 +157,76 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/final_image.py
 	$(RUN) $(KLAYOUT) -zz -r flow/final_image.py -rd gds=$(BUILD)/6_final.gds -rd out=$@
 
-# hand-off views: abstract, Liberty a corner a session, netlist, constraints
-$(BUILD)/views/baguala_fec.lef: $(BUILD)/6_final.gds flow/views.tcl
-	@mkdir -p $(BUILD)/views
-	$(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_abstract.log
-	for corner in slow typ fast; do \
-	  CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$$corner.log; \
-	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_*.spef flow/sdc/func.sdc flow/sdc/shift.sdc $(BUILD)/views/
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(VIEWS)/trunk_report.txt
+VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/kit.tcl flow/timing.tcl $(FLOW_COMMON)
+
+# The ring register map is not in the tree yet. Once it is, set RING_MAP_REQUIRED to 1, so that a missing map stops the views.
+RING_MAP ?= doc/ring_map.csv
+RING_MAP_REQUIRED ?= 0
+ifneq ($(RING_MAP_REQUIRED)$(wildcard $(RING_MAP)),0)
+VIEW_FILES += $(VIEWS)/ring_map.csv
+endif
+
+views: $(VIEW_FILES)
+	@$(if $(wildcard $(RING_MAP)),,echo "views: $(RING_MAP) is not in the tree, so the views hold no ring register map")
+	$(MAKE) --no-print-directory check-abstract check-views-sdc
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb flow/abstract.py
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(RUN) $(OPENROAD) -no_splash -python -exit flow/abstract.py $(BUILD)/6_final.odb $@ 2>&1 | tee $(LOGS)/9_views_abstract.log
+
+$(VIEWS)/$(TOP).v: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW=netlist $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_netlist.log
+
+$(VIEWS)/$(TOP)_physical.v: $(VIEWS)/$(TOP).v
+	@test -f $@
+
+# Liberty one corner a session, and each mode's SDC with its port budgets resolved
+$(VIEWS)/$(TOP)_%.lib: $(VIEW_INPUTS) $(BUILD)/6_final_%.spef flow/sdc/func.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW=liberty CORNER=$* $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).spef) flow/sdc/%.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW=sdc MODE=$* SDC=flow/sdc/$*.sdc $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_sdc_$*.log
+
+$(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final_%.spef $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ring_map.csv: $(RING_MAP)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(RING_MAP):
+	@echo "views: $@ is missing, and the views need the ring register map"; exit 1
+
+# The trunk check writes its report whether its rules pass or not, and make signoff judges them. Here the report
+# only has to be newer than the final database.
+$(VIEWS)/trunk_report.txt: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS) $(LOGS)
+	if [ ! $(BUILD)/trunk_report.txt -nt $(BUILD)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory check-trunks > $(LOGS)/9_views_trunks.log 2>&1 || true; \
+	  grep -m1 "^trunk_report: \(FAIL\|PASS\)" $(LOGS)/9_views_trunks.log || true; \
+	fi
+	test $(BUILD)/trunk_report.txt -nt $(BUILD)/6_final.odb || { echo "views: no trunk report of this database, see $(LOGS)/9_views_trunks.log"; exit 1; }
+	cp $(BUILD)/trunk_report.txt $@
+
+# the abstract and Liberty views kept in the repository, after a full run
+views-commit: views
+	@mkdir -p views
+	cp $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) views/
 
 # checks
 check-derate: $(BUILD)/1_synth.v
@@ -224,8 +285,9 @@ check-flow-faults: $(BUILD)/4_pdn.odb
 SIGNOFF_OUT ?= build/signoff/baguala_fec
 # --record renews runs/signoff.csv, which the check 'record' compares against
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-derate check-floorplan
-signoff: views $(BUILD)/scan_chains.txt
+SIGNOFF_CHECKS = check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-derate check-floorplan \
+  check-abstract check-views-sdc
+signoff: $(VIEW_FILES) $(BUILD)/scan_chains.txt
 	@mkdir -p $(LOGS)
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \

@@ -5,6 +5,7 @@ CHECK_CASES ?= tests/cases/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
 CHECK_OPENROAD ?= openroad
+CHECK_PYTHON ?= python3
 CHECK_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 # inputs, read as the flow leaves them (no check builds anything)
@@ -22,11 +23,18 @@ CHECK_NETLIST ?= $(CHECK_BUILD)/1_synth.v
 CHECK_SCAN_NETLIST ?= $(CHECK_BUILD)/6_final.v
 CHECK_SCAN_CHAINS ?= $(CHECK_BUILD)/scan_chains.txt
 CHECK_SCAN_ARGS ?=
+CHECK_TOP ?= $(or $(TOP),baguala_fec)
+CHECK_VIEWS ?= $(CHECK_BUILD)/views
+CHECK_ABSTRACT ?= $(CHECK_VIEWS)/$(CHECK_TOP).lef
+CHECK_VIEW_NETLIST ?= $(CHECK_VIEWS)/$(CHECK_TOP).v
+# MODE stands for each of CHECK_MODES
+CHECK_VIEW_SDC ?= $(CHECK_VIEWS)/$(CHECK_TOP)_MODE.sdc
 
 CHECK_RUN = timeout $(CHECK_TIMEOUT)
 CHECK_ODB_PYTHON = $(CHECK_RUN) $(CHECK_OPENROAD) -no_splash -threads $(CHECK_THREADS) -python -exit
 
-.PHONY: check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-own-negative
+.PHONY: check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-abstract check-views-sdc \
+  check-own-negative
 
 # every corner and mode runs in a session of its own, and all of them run before the verdict
 check-clock-slew:
@@ -63,6 +71,20 @@ check-scan-flush:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; checks/scan_flush.sh -s $(CHECK_TIMEOUT) $(CHECK_SCAN_ARGS) $(CHECK_OUT)/scan_flush $(CHECK_SCAN_CHAINS) $(CHECK_SCAN_NETLIST) 2>&1 | tee $(CHECK_OUT)/scan_flush.log
 
+check-abstract:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; $(CHECK_RUN) $(CHECK_PYTHON) checks/abstract_lef.py $(CHECK_ABSTRACT) --netlist $(CHECK_VIEW_NETLIST) 2>&1 | tee $(CHECK_OUT)/abstract_lef.log
+
+check-views-sdc:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  sdc="$(CHECK_VIEW_SDC)"; \
+	  $(CHECK_RUN) checks/sdc_standalone.tcl -sdc $${sdc//MODE/$$mode} -netlist $(CHECK_VIEW_NETLIST) -top $(CHECK_TOP) \
+	    2>&1 | tee $(CHECK_OUT)/sdc_standalone_$$mode.log | grep "^sdc_standalone:" || failed=1; \
+	done; \
+	exit $$failed
+
 # each check on its bad input must fail, and fail on the fault that the input holds
 define check_fails
 	@if $(CHECK_RUN) $(3) > $(CHECK_NEGATIVE)/$(1).log 2>&1; then echo "check-own-negative: $(1) passed its bad input"; exit 1; fi
@@ -80,4 +102,8 @@ check-own-negative:
 	$(call check_fails,tm2_own_use,TopMetal2 belongs to the chip,$(CHECK_PYTHON_KLAYOUT) checks/tm2_spacing.py $(CHECK_CASES)/tm2_close_lines.txt)
 	$(call check_fails,four_state,FAIL control outputs unknown,checks/four_state.sh -d $(CHECK_CASES)/four_state_unreset.json $(CHECK_NEGATIVE)/four_state rtl)
 	$(call check_fails,scan_flush,pattern never arrives,checks/scan_flush.sh -t checks_scan $(CHECK_NEGATIVE)/scan_flush $(CHECK_CASES)/scan_broken.chains $(CHECK_CASES)/scan_broken.v)
+	$(call check_fails,abstract_overlap,overlap: FAIL,$(CHECK_PYTHON) checks/abstract_lef.py $(CHECK_CASES)/abstract_bad.lef)
+	$(call check_fails,abstract_pins,clk_demod on the west edge,$(CHECK_PYTHON) checks/abstract_lef.py $(CHECK_CASES)/abstract_bad.lef)
+	$(call check_fails,sdc_standalone,sources a file,checks/sdc_standalone.tcl -sdc flow/sdc/func.sdc -netlist $(CHECK_CASES)/scan_broken.v -top checks_scan)
+	$(call check_fails,sdc_unmatched,read_sdc says: Warning,checks/sdc_standalone.tcl -sdc $(CHECK_CASES)/sdc_unmatched.sdc -netlist $(CHECK_CASES)/scan_broken.v -top checks_scan)
 	@echo "check-own-negative: every check fails on its bad input"

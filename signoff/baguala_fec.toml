@@ -6,6 +6,15 @@ synth = "build/baguala_fec/1_synth.v"
 odb = "build/baguala_fec/6_final.odb"
 gds = "build/baguala_fec/6_final.gds"
 
+# hand-off views kept in views/ by make views-commit
+[[rebuilt]]
+committed = "views/baguala_fec.lef"
+built = "build/baguala_fec/views/baguala_fec.lef"
+
+[[rebuilt]]
+committed = "views/baguala_fec_*.lib"
+built = "build/baguala_fec/views/baguala_fec_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
