@@ -176,9 +176,8 @@ Pins
 
 The notch edges lie inside the bounding box, so the pins there are drawn by
 the macro stage on those edges of the L, 9.6 um apart and centred on each
-edge. Before the abstract is written, the notch blockage and obstructions
-must be removed, or the LEF covers the notch with obstructions and the notch
-pins sit inside them.
+edge. Every signal pin is one rectangle of the layer's minimum width (0.2 um)
+reaching 2.0 um into the block from its edge.
 
 Power grid
 ----------
@@ -483,8 +482,8 @@ layers at Metal3's value. An ECO on the routed database was tried instead:
 the detailed router then took every net again, and trunk nets came out only
 partly annotated in the extraction, so it is not part of the flow.
 
-Final layout and views
-----------------------
+Final layout
+------------
 
 ``flow/final.tcl`` fills the rows with plain fill cells (the kit's decap
 cells break M1.b), connects every supply pin, writes ``6_final.odb``, the DEF
@@ -500,14 +499,190 @@ without layout, a cell outside the top, or a stream without vias. KLayout
 reads the DEF's LEFs from the DEF's folder, so the stream runs there; from
 another folder the signal vias are lost with only a warning.
 
-``flow/views.tcl`` writes the hand-off views into ``views/``. The abstract
-LEF is written after the notch's blockage and routing obstructions are
-removed, so that the LEF shows the notch as outside the block. Each Liberty
-view is written in a session with one corner and its SPEF, because with
-several loaded every view takes the slow clock-to-output. The SDC's driving
-cells are left out there, since ``write_timing_model`` would count the clock
-port's driving cell into every arc. The netlist, the SPEFs, the GDS and both
-SDCs are copied beside them.
+Hand-off views
+--------------
+
+``make views`` writes what chip integration needs into ``views/`` of the
+build folder, from the final database, and then runs ``check-abstract`` and
+``check-views-sdc`` on it. The chip takes the block as a hard macro in an
+L-shaped slot and places the demodulator's FFT memories in the notch.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+   * - ``baguala_fec.gds``
+     - the final layout, a copy of ``6_final.gds``
+     - ``flow/gds.py``
+   * - ``baguala_fec.lef``
+     - abstract, described below
+     - ``flow/abstract.py``
+   * - ``baguala_fec.v``
+     - routed netlist without physical-only cells
+     - ``flow/views.tcl``
+   * - ``baguala_fec_physical.v``
+     - routed netlist with every cell of the layout
+     - ``flow/views.tcl``
+   * - ``baguala_fec_CORNER.spef``
+     - parasitics of the slow, typical and fast corner, copies of
+       ``6_final_CORNER.spef``
+     - ``flow/final.tcl``
+   * - ``baguala_fec_MODE.sdc``
+     - stand-alone constraints of ``func`` and ``shift``
+     - ``flow/views.tcl``
+   * - ``baguala_fec_CORNER.lib``
+     - timing model in ``func`` at each corner
+     - ``flow/views.tcl``
+   * - ``trunk_report.txt``
+     - the clock trunk report of ``check-trunks``, whatever its verdict
+     - ``checks/trunk_report.py``
+   * - ``ring_map.csv``
+     - the ring register map, copied from ``doc/ring_map.csv``
+     - \-
+
+The only physical-only cells in the block are the fill cells (219,294 in run
+008) and the antenna diodes ``sg13g2_antennanp`` (33). The flow places no tap
+or decap cells. ``baguala_fec.v`` leaves out both fill and diodes, for
+simulation, equivalence and the chip netlist. The SPEFs name the diodes, so
+timing on a SPEF must read ``baguala_fec_physical.v``. Neither netlist has
+supply connections.
+
+The abstract LEF and the three Liberty files are also kept in the
+repository under ``views/``, and sign-off's ``rebuilt`` check compares them
+with the ones just built. ``make views-commit`` copies them there after a
+full run. While ``doc/ring_map.csv`` is not in the tree, the views go without
+the ring map and ``make views`` says so. ``RING_MAP_REQUIRED=1`` makes a
+missing map stop the views.
+
+Abstract
+~~~~~~~~
+
+``flow/abstract.py`` keeps the pins of OpenROAD's ``write_abstract_lef`` and
+writes the obstructions itself. OpenROAD's own obstructions cannot be used:
+it merges the block's shapes into rectangles that cross the notch, and writes
+the notch blockage on the masterslice layers, so the abstract of run 008
+covered the notch on eleven layers.
+
+.. list-table:: Abstract
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``SIZE``
+     - 3499.2 by 2478.0 um, the bounding box of the L
+   * - ``OVERLAP``
+     - (0, 0) to (3499.2, 1365.0) and (0, 1365.0) to (2097.6, 2478.0) um,
+       exactly the L
+   * - routing obstructions
+     - Metal1 to TopMetal1 and the cuts Via1 to TopVia1 over the L, each pin
+       and its spacing cut out of its own layer
+   * - notch
+     - no obstruction and no pin
+   * - signal pins
+     - Metal2 on south edges, Metal3 on west edges, as in the pin table
+   * - ``VDD``, ``VSS``
+     - the TopMetal1 straps of the power grid
+
+TopMetal2 and TopVia2 are left free over the block, and the chip reaches the
+TopMetal1 straps through TopVia2. The obstructions cover every routing layer
+up to the highest that the block uses, so the chip routes nothing through the
+block below TopMetal2. ``check-abstract`` (``checks/abstract_lef.py``) reads
+the LEF, the settings and the kit's technology LEF, and holds the abstract to
+these rules:
+
+.. list-table:: Abstract rules
+   :header-rows: 1
+
+   * - rule
+     - holds
+   * - size
+     - ``SIZE`` equals ``frozen_outline``
+   * - overlap
+     - two ``OVERLAP`` rectangles inside the L, not overlapping each other,
+       whose area is that of the L
+   * - notch
+     - no obstruction or pin inside the notch or outside the outline, the
+       notch corner taken from the settings as the floorplan takes it
+   * - cover
+     - Metal1 to Metal5 and TopMetal1 obstructed over the L, but for each pin
+       and its spacing
+   * - supply
+     - a power and a ground pin
+   * - pins
+     - each signal pin on the edge and layer that the pin stage gives its
+       name, one rectangle of the layer's minimum width and ``pin_length``
+       deep
+   * - ports
+     - one pin for each port of ``baguala_fec.v``, and no other signal pin
+
+Constraints
+~~~~~~~~~~~
+
+The mode SDCs source sign-off's ``sdc.tcl``, which places the port budgets
+against the mean clock arrival of the registers. That file belongs to the
+sign-off installation, so the shipped SDC of each mode is written by ``write_sdc`` after
+the mode's SDC is read on the final database with the three corners and their
+SPEFs loaded and the clocks propagated. Each budget then stands as a number
+with a ``-reference_pin`` on the register whose clock arrival lies nearest
+the mean at every corner. In run 008 these are
+``u_depuncture.copy_index[8]_reg/CLK`` for ``clk_fec``,
+``u_sb_fifo.g_entry[13].word[33]_reg/CLK`` for ``clk_demod`` and
+``u_cfg_sync.xfer_table[74]_reg/CLK`` for ``ring_clk``. The comments of the
+mode SDCs do not survive, and the early derates of cells and nets are
+written as one command.
+
+``check-views-sdc`` (``checks/sdc_standalone.tcl``) fails a shipped SDC that
+sources a file, names an absolute path, uses a Tcl variable or calls a
+procedure of the flow, or that does not read back in ``sta`` on
+``baguala_fec.v`` at the slow corner without a warning. Sign-off picks its
+reference register at each corner alone, so the shipped SDC times ports a
+few picoseconds apart from it:
+
+.. list-table:: ``func``, worst slack with the mode SDC and with the shipped one, run 008
+   :header-rows: 1
+
+   * - corner
+     - path
+     - mode SDC
+     - shipped SDC
+   * - slow
+     - ``clk_fec`` setup, hold
+     - 0.488, 0.056 ns
+     - 0.488, 0.056 ns
+   * - slow
+     - inputs setup, hold
+     - 2.989, 0.139 ns
+     - 2.993, 0.136 ns
+   * - slow
+     - outputs setup, hold
+     - 4.275, 0.450 ns
+     - 4.271, 0.452 ns
+   * - fast
+     - ``clk_fec`` setup, hold
+     - 5.083, 0.011 ns
+     - 5.089, 0.009 ns
+   * - fast
+     - inputs setup, hold
+     - 5.083, 0.013 ns
+     - 5.089, 0.009 ns
+   * - fast
+     - outputs setup, hold
+     - 5.583, 0.137 ns
+     - 5.577, 0.140 ns
+
+Liberty
+~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` in a session with one
+corner and its SPEF, because with several loaded every view takes the slow
+clock-to-output. The SDC's driving cells are left out there, since the model
+would count the clock port's driving cell into every arc. The models carry
+no derate: in run 008 at the slow corner, ``clk_fec`` to ``msc_valid`` is 2.98 ns into
+20 fF in the model, against 2.94 ns timed without derates and 3.25 ns with
+the SDC's. The chip must therefore apply its own OCV and aging derates to the
+block as to any cell.
 
 Stages
 ------
@@ -554,9 +729,8 @@ Stages
        ``6_final_CORNER.spef``, ``6_final.gds``, ``6_final.png``,
        ``reports/8_final_*.txt``
    * - views
-     - ``flow/views.tcl``
-     - ``views/baguala_fec.lef``, ``views/baguala_fec_CORNER.lib``, and
-       copies of the GDS, netlist, SPEFs and SDCs
+     - ``flow/abstract.py``, ``flow/views.tcl``
+     - ``views/`` as in the views table
 
 The OpenROAD stages share the procedures in ``flow/kit.tcl``, and those
 after placement also those in ``flow/timing.tcl``. Synthesis reads
@@ -589,6 +763,9 @@ ideal clocks, the worst paths and the utilization over the L.
        its checks, and the own checks of ``flow/checks.mk`` with
        ``check-derate`` and ``check-floorplan``. Every one of them runs, and
        the target fails afterwards if any failed.
+   * - ``views-commit``
+     - the views, then the abstract and Liberty files copied to ``views/`` of
+       the repository
    * - ``check-floorplan``
      - ``checks/check_floorplan.py`` on the floorplan and the stitched
        placement

@@ -332,6 +332,17 @@ and fails unless each fails there for the fault planted in it.
      - utilization, keep-outs, pin sides, macro orientation, chains and
        routing layers of the placed design against the settings
      - pass
+   * - ``check-abstract``
+     - ``checks/abstract_lef.py``
+     - the abstract LEF: size, the L as two ``OVERLAP`` rectangles, nothing
+       in the notch, the layers covered, and each pin's edge, layer and size
+       against the settings
+     - pass, on the abstract written from run 008's database
+   * - ``check-views-sdc``
+     - ``checks/sdc_standalone.tcl``
+     - each shipped SDC sources nothing, names no absolute path or variable,
+       and reads back in ``sta`` on the final netlist without a warning
+     - pass, both modes of run 008's database
 
 The scan flush runs the kit's cell models with a 0.1 ns delay on each flop
 output. Without it, a zero-delay run lost a bit wherever a flop was clocked

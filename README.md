@@ -45,6 +45,7 @@ level, so its flat timing is the level's own.
 | port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check | met |
 | DRC, LVS | kit's deck, no waiver | both pass | met |
 | TopMetal2 | left to the chip | no shape (own check) | met |
+| abstract | the L as OVERLAP, nothing over the notch | two OVERLAP rectangles, no obstruction or pin in the notch (own check) | met |
 
 ## Layout of the repository
 
@@ -81,6 +82,8 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
     make model       # the model's self-test
     make cases       # regenerate tests/cases from the model
     make place       # synthesis to detailed placement under build/
+    make views       # hand-off views of the final database, checked
+    make views-commit         # views/ of the repository from the build
     make check-own-negative   # every own check on its bad input
 
 `.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
