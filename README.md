@@ -69,7 +69,7 @@ The documents start with [doc/specification.rst](doc/specification.rst) and
 
 The project needs the `signoff` command, which is its sign-off; only
 `SIGNOFF PASS` from it is signed off. It also needs OpenROAD, Yosys (with
-`read_slang`), OpenSTA, Verilator, Icarus Verilog, KLayout with its Python
+`read_slang`), OpenSTA, tclsh, Verilator, Icarus Verilog, KLayout with its Python
 module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
 `$FLOW_HOME`, Python 3.11 with numpy.
 
