@@ -265,3 +265,4 @@ clean:
 	rm -rf $(BUILD)
 
 -include flow/checks.mk
+-include flow/records.mk

@@ -82,12 +82,17 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
     make cases       # regenerate tests/cases from the model
     make place       # synthesis to detailed placement under build/
     make check-own-negative   # every own check on its bad input
+    make records     # clock trees, worst paths, pins, area and power of
+                     # the final stage, in build/baguala_fec/records
+    make records-negative     # every record script on its bad input
 
 `.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
 stage from a clean checkout to GDS and views (about an hour at 4 threads),
 runs the sign-off command and the own checks (another hour), and fails if any
 of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`.
+`runs/signoff.csv`. `make records` reads the final stage and the report of
+that sign-off run and builds nothing; the integration notes take their
+figures from it.
 
 ## Open items
 
