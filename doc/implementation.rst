@@ -602,6 +602,13 @@ ideal clocks, the worst paths and the utilization over the L.
    * - ``check-flow-faults``, ``check-floorplan-faults``
      - the bad inputs in ``tests/cases``, each of which must stop its stage
        or rule
+   * - ``records``
+     - the closure record of the final stage in ``records/``: clock trees at
+       each corner, worst paths with what limits them, pins with their
+       budgets, hold buffers, and area, power and drop from the sign-off
+       run's report. It builds nothing.
+   * - ``records-negative``
+     - each record script on a bad input, which it must refuse
    * - ``test``, ``model``
      - the testbench and the reference model
 

@@ -57,12 +57,14 @@ level, so its flat timing is the level's own.
 | `flow/` | constraints by mode and the OpenROAD/Yosys stages |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, unit documents, review, verification |
+| `doc/` | specification, interface, unit documents, review, verification, integration |
 | `runs/` | run records, table of runs, layout pictures |
 
 The documents start with [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); the review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). What the chip needs to place,
+connect, time and test the block is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
