@@ -58,12 +58,14 @@ level, so its flat timing is the level's own.
 | `flow/` | constraints by mode and the OpenROAD/Yosys stages |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, unit documents, review, verification |
+| `doc/` | specification, interface, unit documents, review, verification, integration |
 | `runs/` | run records, table of runs, layout pictures |
 
 The documents start with [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); the review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). What the chip needs to place,
+connect, time and test the block is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -85,12 +87,17 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
     make views       # hand-off views of the final database, checked
     make views-commit         # views/ of the repository from the build
     make check-own-negative   # every own check on its bad input
+    make records     # clock trees, worst paths, pins, area and power of
+                     # the final stage, in build/baguala_fec/records
+    make records-negative     # every record script on its bad input
 
 `.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
 stage from a clean checkout to GDS and views (about an hour at 4 threads),
 runs the sign-off command and the own checks (another hour), and fails if any
 of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`.
+`runs/signoff.csv`. `make records` reads the final stage and the report of
+that sign-off run and builds nothing; the integration notes take their
+figures from it.
 
 ## Open items
 
