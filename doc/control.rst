@@ -19,125 +19,13 @@ Ring register map
 Software shifts the segment in and out most significant bit first, through
 ``ring_in`` and ``ring_out``, one bit per ``ring_clk`` edge with
 ``ring_strobe`` low. An edge with ``ring_strobe`` high does not shift. It
-offers bits 255 to 140 as a table and loads the segment with read-back.
+offers the configuration fields as a table and loads the segment with
+read-back.
 
-.. list-table:: Segment
-   :header-rows: 1
-   :widths: 14 40 16 14 16
-
-   * - bits
-     - field
-     - access
-     - width
-     - after reset
-   * - 255:227
-     - subchannel 0
-     - read and write
-     - 29
-     - 0
-   * - 226:198
-     - subchannel 1
-     - read and write
-     - 29
-     - 0
-   * - 197:169
-     - subchannel 2
-     - read and write
-     - 29
-     - 0
-   * - 168:140
-     - subchannel 3
-     - read and write
-     - 29
-     - 0
-   * - 139
-     - ``busy``
-     - read only
-     - 1
-     - 0
-   * - 138
-     - ``table_error``
-     - read only
-     - 1
-     - 0
-   * - 137
-     - ``fifo_overflow``
-     - read only, sticky
-     - 1
-     - 0
-   * - 136
-     - ``muted``
-     - read only
-     - 1
-     - 0
-   * - 135:128
-     - ``framing_errors``
-     - read only, saturates
-     - 8
-     - 0
-   * - 127:112
-     - ``erased_cus``
-     - read only, saturates
-     - 16
-     - 0
-   * - 111:96
-     - ``msc_overruns``
-     - read only, saturates
-     - 16
-     - 0
-   * - 95:80
-     - ``rs_corrected``
-     - read only, saturates
-     - 16
-     - 0
-   * - 79:64
-     - ``rs_uncorrectable``
-     - read only, saturates
-     - 16
-     - 0
-   * - 63:32
-     - ``vit_steps``
-     - read only, wraps
-     - 32
-     - 0
-   * - 31:0
-     - ``vit_busy_cycles``
-     - read only, wraps
-     - 32
-     - 0
-
-.. list-table:: Subchannel field, bit 0 at the field's lowest segment bit
-   :header-rows: 1
-   :widths: 14 26 60
-
-   * - bits
-     - field
-     - values
-   * - 28
-     - ``enable``
-     - 1 keeps the subchannel
-   * - 27:18
-     - ``start``
-     - first CU, 0 to 863
-   * - 17:9
-     - ``size``
-     - CUs, 1 to 336
-   * - 8:7
-     - ``form``
-     - 0 UEP, 1 EEP-A, 2 EEP-B
-   * - 6:1
-     - ``index``
-     - UEP row 0 to 63, or EEP level minus 1 in bits 2:1 with bits 6:3 zero
-   * - 0
-     - ``route``
-     - 0 audio and data bytes, 1 transport stream
-
-The rules that a table must meet, and what happens when requests meet, are
-in :doc:`interface`. Bits written to read-only fields are ignored. The
-after-reset column gives the read-back after ``ring_rst_n`` for the
-configuration and flags, and after ``fec_rst_n`` for the status, which the
-ring side shows as zero after its own reset until the first snapshot
-arrives.
+The fields, their positions and their values after reset are those of the
+segment map in :doc:`interface`, which is read from ``doc/ring_map.csv``. The
+rules that a table must meet, and what happens when requests meet, are
+given there too.
 
 A table is written as follows:
 

@@ -206,57 +206,19 @@ segment does not shift. Instead:
 
 Software then shifts 256 bits out, most significant first.
 
-.. list-table:: Segment map
-   :header-rows: 1
+The segment map is kept in ``doc/ring_map.csv``, one row a field in ring
+order, and the table below is that file. The testbench and the reference
+model take their field positions from it. A field of width w at position p
+holds segment bits p + w - 1 down to p. The fields ``subchannelS_*`` form row
+s of the table, the row that ``msc_tag`` gives. The reset column is the
+read-back after ``ring_rst_n`` for the configuration, ``busy`` and
+``table_error``, and after ``fec_rst_n`` for the status, which the ring side
+shows as zero after its own reset until the first snapshot arrives.
 
-   * - bits
-     - field
-     - access
-   * - 255:227
-     - subchannel 0
-     - read and write
-   * - 226:198
-     - subchannel 1
-     - read and write
-   * - 197:169
-     - subchannel 2
-     - read and write
-   * - 168:140
-     - subchannel 3
-     - read and write
-   * - 139
-     - ``busy``: a table transfer is unacknowledged
-     - read only
-   * - 138
-     - ``table_error``: the last table offered was refused
-     - read only
-   * - 137
-     - ``fifo_overflow``: an input word was dropped
-     - read only
-   * - 136
-     - ``muted``: the time deinterleaver is refilling
-     - read only
-   * - 135:128
-     - ``framing_errors``
-     - read only
-   * - 127:112
-     - ``erased_cus``
-     - read only
-   * - 111:96
-     - ``msc_overruns``
-     - read only
-   * - 95:80
-     - ``rs_corrected``: packets with corrected errors
-     - read only
-   * - 79:64
-     - ``rs_uncorrectable``: packets passed with ``ts_error``
-     - read only
-   * - 63:32
-     - ``vit_steps``: trellis steps decoded
-     - read only
-   * - 31:0
-     - ``vit_busy_cycles``: cycles counted as decoder busy time
-     - read only
+.. csv-table:: Segment map
+   :file: ring_map.csv
+   :header-rows: 1
+   :widths: 22 9 7 7 11 44
 
 Bits written to read-only fields are ignored. Counters of 8 and 16 bits
 saturate, the two 32-bit counters wrap. ``fifo_overflow`` and the counters are
@@ -267,32 +229,13 @@ of each frame in which the branch-metric stage had input, so
 ``vit_steps`` / ``vit_busy_cycles`` is the decoder's throughput in steps a
 cycle.
 
-.. list-table:: Subchannel field (29 bits, relative to its base)
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 28
-     - ``enable``
-   * - 27:18
-     - ``start``: first CU, 0 to 863
-   * - 17:9
-     - ``size``: CUs, 1 to 336
-   * - 8:7
-     - ``form``: 0 UEP, 1 EEP-A, 2 EEP-B
-   * - 6:1
-     - ``index``: UEP table row, or the EEP protection level minus 1 in bits
-       2:1 with bits 6:3 zero
-   * - 0
-     - ``route``: 0 audio and data bytes, 1 transport stream
-
 A table is valid when every enabled subchannel has ``size`` >= 1,
 ``start + size`` <= 864, ``form`` <= 2, a size that suits its protection (the
 UEP row's own size; a multiple of 12, 8, 6 or 4 for EEP-A levels 1 to 4; a
-multiple of 27, 21, 18 or 15 for EEP-B levels 1 to 4; bits 6:3 of ``index``
-zero for EEP), when no two enabled subchannels share a CU, when the enabled
-sizes add up to at most 336, and when at most one enabled subchannel has
-``route`` 1. Disabled rows are not checked.
+multiple of 27, 21, 18 or 15 for EEP-B levels 1 to 4; the four upper bits
+of ``index`` zero for EEP), when no two enabled subchannels share a CU, when
+the enabled sizes add up to at most 336, and when at most one enabled
+subchannel has ``route`` 1. Disabled rows are not checked.
 
 An accepted table is applied at the next CIF boundary unless it equals the
 applied table, in which case nothing changes and the audio goes on. Applying a
@@ -332,7 +275,9 @@ Resets
 
 Each reset is asserted asynchronously and released two rising edges of its
 clock after the port rises. In that time the domain is still in reset. With
-``test_mode`` high the ports act directly.
+``test_mode`` high the synchronizers are bypassed, and each port acts on the
+registers of its domain directly, so the domain leaves reset when the port
+rises (see the table of first transfers below).
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +331,34 @@ shifts nor takes a strobe.
      - all three together, 8 ``ring_clk`` cycles
      - covers the longest of the above with every clock running
 
-The clocks run during a reset. The first word that the input side takes is
-the one on the third rising edge of ``clk_demod`` after ``demod_rst_n`` rises;
-the first strobe that the ring takes is on the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises.
+The clocks run during a reset. The decoder's reset state reaches the input
+side through a two-stage synchronizer in ``clk_demod``, so after
+``fec_rst_n`` the input side takes words again from the second rising edge
+of ``clk_demod`` after the decoder has left reset. The decoder then still
+drops words up to the next ``sb_cif_start``. Edges are counted from the first
+rising edge after the port rises.
+
+.. list-table:: First transfer taken after a reset
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset
+     - ``test_mode`` low
+     - ``test_mode`` high
+   * - ``demod_rst_n``
+     - word on the third ``clk_demod`` edge
+     - word on the first ``clk_demod`` edge
+   * - ``fec_rst_n``
+     - word on the second ``clk_demod`` edge after the second ``clk_fec``
+       edge
+     - word on the second ``clk_demod`` edge
+   * - both
+     - the later of the two rows above
+     - word on the second ``clk_demod`` edge
+   * - ``ring_rst_n``
+     - bit or strobe on the third ``ring_clk`` edge
+     - bit or strobe on the first ``ring_clk`` edge
+
+``test_mode`` must not fall within two cycles of a reset's release in any
+domain, because that domain would then see its reset again until its
+synchronizer has caught up.

@@ -1,3 +1,4 @@
+from . import ring_map
 from .events import DecoderReset, InputReset, Overflow, PendingTable, Word
 from .receiver import Frame, Receiver, Status
 from .tables import EEP_A, EEP_B, UEP, Subchannel, Table, ring_segment
@@ -5,5 +6,5 @@ from .transmitter import Transmitter
 
 __all__ = [
     "DecoderReset", "EEP_A", "EEP_B", "Frame", "InputReset", "Overflow", "PendingTable",
-    "Receiver", "Status", "Subchannel", "Table", "Transmitter", "UEP", "Word", "ring_segment",
+    "Receiver", "Status", "Subchannel", "Table", "Transmitter", "UEP", "Word", "ring_map", "ring_segment",
 ]

@@ -4,7 +4,7 @@ from functools import lru_cache
 
 import numpy as np
 
-from . import rs, viterbi
+from . import ring_map, rs, viterbi
 from .events import DecoderReset, InputReset, Overflow, PendingTable, Word
 from .tables import CUS_PER_CIF, PUNCTURING_VECTORS, TAIL_VECTOR, Table, vector_bits
 
@@ -14,6 +14,7 @@ SYNC_BYTE = 0x47
 SYNC_PERIOD = 204
 SYNC_MISSES = 4
 PACKETS_HELD = 11
+WRAPPING = ("vit_steps", "vit_busy_cycles")
 
 
 def bitrev4(value):
@@ -38,11 +39,12 @@ class Status:
     muted: bool = True
 
     def count(self, name, amount=1):
+        field = ring_map.field(name)
         value = getattr(self, name) + amount
-        if name == "vit_steps":
-            value %= 1 << 32
+        if name in WRAPPING:
+            value &= field.mask
         else:
-            value = min(value, 0xFF if name == "framing_errors" else 0xFFFF)
+            value = min(value, field.mask)
         setattr(self, name, value)
 
 

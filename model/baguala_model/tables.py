@@ -1,5 +1,7 @@
 from dataclasses import dataclass
 
+from . import ring_map
+
 CUS_PER_CIF = 864
 MAX_KEPT_CUS = 336
 ROWS = 4
@@ -7,6 +9,8 @@ ROWS = 4
 UEP = 0
 EEP_A = 1
 EEP_B = 2
+
+SUBCHANNEL_FIELDS = ("enable", "start", "size", "form", "index", "route")
 
 # puncturing vectors PI 1 to 24, first bit on the left (EN 300 401, clause 11.1.2)
 PUNCTURING_VECTORS = [
@@ -211,14 +215,21 @@ class Subchannel:
     def frame_bytes(self):
         return 3 * self.bitrate
 
-    def field(self):
-        return (int(self.enable) << 28 | (self.start & 0x3FF) << 18 | (self.size & 0x1FF) << 9
-                | (self.form & 3) << 7 | (self.index & 0x3F) << 1 | (self.route & 1))
+    def values(self):
+        return {"enable": int(self.enable), "start": self.start, "size": self.size, "form": self.form,
+                "index": self.index, "route": self.route}
+
+    def bits(self, s):
+        """This row's configuration bits in row s of the ring segment."""
+        return sum(ring_map.field(f"subchannel{s}_{name}").put(value) for name, value in self.values().items())
 
     @classmethod
-    def from_field(cls, value):
-        return cls(start=value >> 18 & 0x3FF, size=value >> 9 & 0x1FF, form=value >> 7 & 3,
-                   index=value >> 1 & 0x3F, route=value & 1, enable=bool(value >> 28 & 1))
+    def from_bits(cls, segment, s):
+        values = {name: ring_map.field(f"subchannel{s}_{name}").get(segment) for name in SUBCHANNEL_FIELDS}
+        if not any(values.values()):
+            return None
+        values["enable"] = bool(values["enable"])
+        return cls(**values)
 
 
 class Table:
@@ -253,8 +264,8 @@ class Table:
         return found
 
     def same_as(self, other):
-        mine = {s: row.field() for s, row in self.enabled()}
-        theirs = {s: row.field() for s, row in other.enabled()}
+        mine = {s: row.bits(s) for s, row in self.enabled()}
+        theirs = {s: row.bits(s) for s, row in other.enabled()}
         return mine == theirs
 
     @property
@@ -269,28 +280,22 @@ class Table:
         return sorted(self.enabled(), key=lambda item: item[1].start)
 
     def segment(self):
-        value = 0
-        for row in self.rows:
-            value = value << 29 | (row.field() if row is not None else 0)
-        return value << 140
+        return sum(row.bits(s) for s, row in enumerate(self.rows) if row is not None)
 
     @classmethod
     def from_segment(cls, value):
-        rows = []
-        for s in range(ROWS):
-            bits = value >> (227 - 29 * s) & ((1 << 29) - 1)
-            rows.append(Subchannel.from_field(bits) if bits else None)
-        return cls(rows)
+        return cls([Subchannel.from_bits(value, s) for s in range(ROWS)])
+
+    def config_bits(self):
+        """The configuration part of the segment, as the testbench's control entries carry it."""
+        return self.segment() >> ring_map.CONFIG_LOW
 
 
 def ring_segment(table, status, busy=False):
-    value = table.segment()
-    value |= int(busy) << 139 | int(status.table_error) << 138
-    value |= int(status.fifo_overflow) << 137 | int(status.muted) << 136
-    value |= (status.framing_errors & 0xFF) << 128 | (status.erased_cus & 0xFFFF) << 112
-    value |= (status.msc_overruns & 0xFFFF) << 96 | (status.rs_corrected & 0xFFFF) << 80
-    value |= (status.rs_uncorrectable & 0xFFFF) << 64 | (status.vit_steps & 0xFFFFFFFF) << 32
-    value |= status.vit_busy_cycles & 0xFFFFFFFF
+    value = table.segment() | ring_map.field("busy").put(int(busy))
+    for field in ring_map.FIELDS:
+        if field.access == "read-only" and field.name != "busy":
+            value |= field.put(int(getattr(status, field.name)))
     return value
 
 

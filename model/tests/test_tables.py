@@ -1,9 +1,9 @@
 import unittest
 
-from baguala_model import EEP_A, EEP_B, UEP, Subchannel, Table, ring_segment
+from baguala_model import EEP_A, EEP_B, UEP, Subchannel, Table, ring_map, ring_segment
 from baguala_model.receiver import Status, kept_mask
-from baguala_model.tables import (EEP_A_STEPS, EEP_B_STEPS, UEP_ROWS, eep_profile, profile_problems,
-                                  uep_profile)
+from baguala_model.tables import (EEP_A_STEPS, EEP_B_STEPS, SUBCHANNEL_FIELDS, UEP_ROWS, eep_profile,
+                                  profile_problems, uep_profile)
 
 
 class ProfileTest(unittest.TestCase):
@@ -70,15 +70,28 @@ class TableTest(unittest.TestCase):
     def test_segment(self):
         table = Table([Subchannel(5, 35, UEP, 4), None, Subchannel(100, 54, EEP_B, 2, route=1)])
         value = table.segment()
-        self.assertEqual(value >> 227, table.rows[0].field())
-        self.assertEqual(value >> 227 & 1 << 28, 1 << 28)
+        self.assertEqual(ring_map.field("subchannel0_enable").get(value), 1)
+        self.assertEqual(ring_map.field("subchannel0_size").get(value), 35)
+        self.assertEqual(ring_map.field("subchannel2_route").get(value), 1)
+        self.assertEqual(value >> ring_map.CONFIG_LOW, table.config_bits())
         self.assertEqual(Table.from_segment(value), table)
         status = Status(framing_errors=3, rs_corrected=9, vit_steps=0x12345678, table_error=True)
         readback = ring_segment(table, status, busy=True)
-        self.assertEqual(readback >> 138 & 3, 3)
-        self.assertEqual(readback >> 128 & 0xFF, 3)
-        self.assertEqual(readback >> 80 & 0xFFFF, 9)
-        self.assertEqual(readback >> 32 & 0xFFFFFFFF, 0x12345678)
+        self.assertEqual(Table.from_segment(readback), table)
+        for name, expected in (("busy", 1), ("table_error", 1), ("framing_errors", 3), ("rs_corrected", 9),
+                               ("vit_steps", 0x12345678), ("muted", 1), ("erased_cus", 0)):
+            self.assertEqual(ring_map.field(name).get(readback), expected, name)
+
+    def test_ring_map(self):
+        self.assertEqual(ring_map.problems(ring_map.FIELDS), [])
+        self.assertEqual(sum(field.width for field in ring_map.FIELDS), ring_map.SEGMENT_BITS)
+        self.assertEqual(ring_map.CONFIG_BITS, 4 * 29)
+        names = [f"subchannel{s}_{name}" for s in range(4) for name in SUBCHANNEL_FIELDS]
+        self.assertEqual([field.name for field in ring_map.CONFIG_FIELDS], names)
+        status = {field.name for field in ring_map.FIELDS if field.access == "read-only"} - {"busy"}
+        self.assertEqual(status, set(vars(Status())))
+        shifted = [field._replace(position=field.position + 1) if field.name == "muted" else field for field in ring_map.FIELDS]
+        self.assertNotEqual(ring_map.problems(shifted), [])
 
 
 if __name__ == "__main__":

@@ -31,7 +31,7 @@ IN_END, IN_WORD, IN_IDLE, IN_MARK, IN_WAIT, IN_RESET, IN_RATE = range(7)
 (CTL_END, CTL_TIMEOUT, CTL_WAIT_MARK, CTL_SET_MARK, CTL_ACCESS, CTL_CHECK, CTL_SAVE, CTL_CHECK_CONFIG,
  CTL_RESET, CTL_READY, CTL_WAIT_RING, CTL_WAIT_MSC, CTL_CUT, CTL_LOSSY, CTL_FIGURE, CTL_TRIAL,
  CTL_STROBE_TRIAL, CTL_DOUBLE_STROBE, CTL_WAIT_DONE, CTL_CHECK_LOSS, CTL_LATE_ACCESS, CTL_CHECK_EITHER,
- CTL_WAIT_TS) = range(23)
+ CTL_WAIT_TS, CTL_TEST_MODE) = range(24)
 
 # read-back fields
 (F_BUSY, F_TABLE_ERROR, F_FIFO_OVERFLOW, F_MUTED, F_FRAMING, F_ERASED, F_OVERRUNS, F_RS_CORRECTED,
@@ -56,10 +56,6 @@ DELAYS = [15, 7, 11, 3, 13, 5, 9, 1, 14, 6, 10, 2, 12, 4, 8, 0]
 
 def bitrev4(value):
     return int(f"{value:04b}"[::-1], 2)
-
-
-def table_bits(table):
-    return table.segment() >> 140
 
 
 def split_cifs(words):
@@ -141,33 +137,37 @@ class Case:
         self.inputs.append(IN_IDLE << 60 | cycles)
         self.input_ns += DEMOD_NS * cycles
 
-    def demod_reset(self, window, cycles=4, delay_ps=1000, uncertain=16):
-        """Reset the input side right after the last entry, for cycles clk_demod
-        cycles. window holds one entry for each edge in reset (cycles + 2): a
-        Word, dropped, or None for an idle cycle. Up to uncertain of the words
-        before it may still wait in the FIFO and then be lost too."""
+    def input_reset(self, window, cycles=4, delay_ps=1000, uncertain=16, which=DEMOD, taken=0):
+        """Reset the input side (or the decoder, as which says) right after the
+        last entry, for cycles clk_demod cycles. window holds one entry for each
+        edge in reset and of the two after it (cycles + 2): a Word, or None for
+        an idle cycle. The last taken entries are accepted, the others dropped.
+        Up to uncertain of the words before it may still wait in the FIFO and
+        then be lost too."""
         assert len(window) == cycles + 2
         held = []
         while (len(held) < uncertain and self.events and isinstance(self.events[-1], Word)
                and not self.events[-1].cif_start):
             held.insert(0, self.events.pop())
-        self.inputs.append(IN_RESET << 60 | delay_ps << 32 | cycles)
+        self.inputs.append(IN_RESET << 60 | which << 48 | delay_ps << 32 | cycles)
         for item in window:
             if item is None:
                 self.inputs.append(IN_IDLE << 60 | 1)
             else:
                 self.inputs.append(IN_WORD << 60 | int(item.cif_start) << 42 | item.cu_index << 32 | item.data)
         self.input_ns += DEMOD_NS * (cycles + 2)
+        resets = [DecoderReset()] * bool(which & FEC) + [InputReset()] * bool(which & DEMOD)
         if held:
-            self.events.append(Either([held + [InputReset()], [InputReset()]]))
+            self.events.append(Either([held + resets, resets]))
         else:
-            self.events.append(InputReset())
+            self.events += resets
+        self.events += [item for item in window[len(window) - taken:] if item is not None]
 
     # control stream
     def control(self, command, field=0, low=0, high=0, table=None, ns=0.0):
         value = command << 120 | field << 116
         if table is not None:
-            value |= table_bits(table)
+            value |= table.config_bits()
         else:
             value |= (low & 0xFFFFFFFF) << 32 | (high & 0xFFFFFFFF)
         self.controls.append(value)
@@ -753,7 +753,7 @@ def table_rules():
             case.check(F_BUSY, 0)
         if number == 13:
             case.signal()
-            case.control(CTL_LATE_ACCESS, table=late, ns=520 * RING_NS)
+            case.control(CTL_LATE_ACCESS, 2, table=late, ns=520 * RING_NS)
             case.check(F_TABLE_ERROR, 0)
             case.check_config(kept)
             case.config = kept
@@ -826,19 +826,19 @@ def reset_demod():
             case.send(words[:half])
             if step % 4:
                 case.idle(step % 4)
-            case.demod_reset([None] * 6, delay_ps=300 + 1000 * step)
+            case.input_reset([None] * 6, delay_ps=300 + 1000 * step)
             case.send(words[half:])
             continue
         words = soft_words(cif, cus)
         if number == 24:
             case.rate(40, 2)
             case.idle(200)
-            case.demod_reset([None] * 4 + [Word(True, 10, 0x11111111), Word(True, 50, 0x22222222)], delay_ps=5500)
+            case.input_reset([None] * 4 + [Word(True, 10, 0x11111111), Word(True, 50, 0x22222222)], delay_ps=5500)
         if number == 26:
             case.rate(40, 32)
         if number == 42:
             case.idle(100)
-            case.demod_reset(words[:6])
+            case.input_reset(words[:6])
             case.send(words[6:])
             continue
         case.send(words)
@@ -858,7 +858,7 @@ def reset_demod():
         case.idle(1567 - len(burst) - 1 - 6)
         case.send(burst)
         case.word(junk, counted=False, accepted=False)
-        case.demod_reset([None] * 6, delay_ps=7400)
+        case.input_reset([None] * 6, delay_ps=7400)
         trials.append(case.events[-1])
     case.idle(1600)
     with case.pause():
@@ -888,8 +888,73 @@ def reset_demod():
     return case
 
 
+def bypass(case, table):
+    """With test_mode high every reset port acts on its domain at once. The
+    word or bit on the first edge that the bypass gains must be taken, and the
+    junk word after it counts a framing error that shows it."""
+    _, _, cifs = traffic(table, 5, seed=25, noise=1.0)
+    junk = Word(False, 1000, 0x0F0F0F0F)
+    case.rate(40)
+
+    # ring: shifting from the first edge after ring_rst_n rises
+    with case.pause():
+        case.control(CTL_TEST_MODE, 1)
+        case.control(CTL_LATE_ACCESS, 1, table=table, ns=520 * RING_NS)
+        case.check(F_TABLE_ERROR, 0)
+        case.check_config(table)
+        case.config = table
+        case.events.append(PendingTable(table))
+        case.wait_ring(20)
+    case.send(cifs[0])
+    case.idle(400)
+
+    # input side: a word on the first clk_demod edge after demod_rst_n rises
+    words = cifs[1]
+    case.input_reset([None] * 4 + [words[0], junk], uncertain=0, taken=2)
+    case.send(words[1:])
+    case.idle(400)
+    with case.pause():
+        case.wait_ring(20)
+        case.read()
+        case.check_model(F_FRAMING, F_ERASED)
+
+    # decoder alone, then with the input side: a word on the second clk_demod
+    # edge after fec_rst_n rises, which comes 4 ns after the first edge
+    for which, words in ((FEC, cifs[2]), (DEMOD | FEC, cifs[3])):
+        case.input_reset([None] * 8 + [words[0]], cycles=7, delay_ps=3629, uncertain=0, which=which, taken=1)
+        case.word(junk, counted=False)
+        case.idle(200)
+        case.events.append(PendingTable(table))
+        case.send(words[1:])
+        case.idle(400)
+        with case.pause():
+            case.wait_ring(20)
+            case.read()
+            case.check_model(F_FRAMING, F_ERASED)
+
+    # test_mode low: the first bit after ring_rst_n and the words on the first
+    # two edges after demod_rst_n are lost again
+    kept = Table([dataclasses.replace(table.rows[0], enable=False), table.rows[1]])
+    with case.pause():
+        case.control(CTL_TEST_MODE, 0)
+        case.control(CTL_LATE_ACCESS, 2, table=table, ns=520 * RING_NS)
+        case.check(F_TABLE_ERROR, 0)
+        case.check_config(kept)
+        case.config = kept
+        case.events.append(PendingTable(kept))
+        case.wait_ring(20)
+    words = cifs[4]
+    case.input_reset([None] * 4 + [words[0], junk], uncertain=0)
+    case.send(words[1:])
+    case.idle(400)
+    with case.pause():
+        case.wait_ring(20)
+        case.read()
+        case.check_model(F_FRAMING, F_ERASED)
+
+
 def reset_fec():
-    case = Case("reset_fec", "decoder reset alone and with the others in mid-traffic at each cycle of a word crossing, table reload, reset swept through a table transfer")
+    case = Case("reset_fec", "reset bypass in test_mode, decoder reset alone and with the others in mid-traffic at each cycle of a word crossing, table reload, reset swept through a table transfer")
     table = Table([Subchannel(0, 8, EEP_A, 1), Subchannel(20, 4, EEP_A, 3)])
     second = Table([Subchannel(30, 21, EEP_B, 1)])
     third = Table([Subchannel(0, 8, EEP_A, 1)])
@@ -901,6 +966,7 @@ def reset_fec():
         21: (FEC, FEC_MIN_PS),
         22: (DEMOD | FEC | RING, POWER_UP_PS),
     }
+    bypass(case, table)
     case.start(table)
     _, _, cifs = traffic(table, 39, seed=22, noise=1.0)
     for number, words in enumerate(cifs):
