@@ -255,7 +255,7 @@ cases:
 # sign-off's function checks on the sources alone
 signoff-function:
 	@mkdir -p $(BUILD)
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function 2>&1 | tee $(BUILD)/signoff_function.log
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function 2>&1 | tee $(BUILD)/signoff_function.log
 	@tail -1 $(BUILD)/signoff_function.log | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 
 # continuous integration

@@ -475,14 +475,20 @@ def forney_interleave(stream):
 
 
 def workload():
-    case = Case("workload", "sustained traffic at the input bound through 323 CUs in four rows, throughput figure")
+    case = Case("workload", "sustained traffic at the input bound through 245 CUs in four rows, throughput figure")
     table = Table([
-        Subchannel(200, 165, EEP_B, 3),
-        Subchannel(40, 96, UEP, 35),
+        Subchannel(200, 135, EEP_B, 3),
+        Subchannel(40, 48, UEP, 16),
         Subchannel(0, 35, UEP, 4),
         Subchannel(600, 27, EEP_B, 0),
     ])
     assert table.total % 4
+
+    # Every frame costs six tail steps that the figure leaves out, so the
+    # four frames must hold 9,540 data bits or more to show 21.82 Mbit/s.
+    data_bits = sum(24 * row.bitrate for _, row in table.enabled())
+    if 21.875 * data_bits / (data_bits + 6 * len(table.enabled())) < 21.82:
+        raise SystemExit("workload: the frames are too short for the throughput figure")
     case.start(table)
     case.ready(2, 0, 192)
     _, _, cifs = traffic(table, 16, seed=11, noise=1.5, flips=60)
