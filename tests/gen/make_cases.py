@@ -475,17 +475,21 @@ def forney_interleave(stream):
 
 
 def workload():
-    case = Case("workload", "sustained traffic at the input bound through 245 CUs in four rows, throughput figure")
+    case = Case("workload", "sustained traffic at the input bound through 323 CUs in four rows, throughput figure")
     table = Table([
-        Subchannel(200, 135, EEP_B, 3),
-        Subchannel(40, 48, UEP, 16),
+        Subchannel(200, 165, EEP_B, 3),
+        Subchannel(40, 96, UEP, 35),
         Subchannel(0, 35, UEP, 4),
         Subchannel(600, 27, EEP_B, 0),
     ])
     assert table.total % 4
 
-    # Every frame costs six tail steps that the figure leaves out, so the
-    # four frames must hold 9,540 data bits or more to show 21.82 Mbit/s.
+    # The workload can't shrink much. Bank 4 of the deinterleaver is reached
+    # only above 68 groups (273 CUs), and every frame costs six tail steps
+    # that the figure leaves out, so the four frames must hold 9,540 data
+    # bits or more to show 21.82 Mbit/s.
+    if 120 * -(-table.total // 4) <= 4 * 2048:
+        raise SystemExit("workload: too few CUs to reach bank 4 of the deinterleaver")
     data_bits = sum(24 * row.bitrate for _, row in table.enabled())
     if 21.875 * data_bits / (data_bits + 6 * len(table.enabled())) < 21.82:
         raise SystemExit("workload: the frames are too short for the throughput figure")

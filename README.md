@@ -75,8 +75,9 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
 ## Commands
 
     make ci          # the test command: model self-test, sign-off's lock,
-                     # design, bench and mutants, flow through placement,
-                     # floorplan, derate and fault checks, signoff --early
+                     # design, bench, mutants and coverage, flow through
+                     # placement, floorplan, derate and fault checks,
+                     # signoff --early
     make test        # the testbench alone (BENCH_SEED=0 starts from zeros)
     make model       # the model's self-test
     make cases       # regenerate tests/cases from the model
