@@ -30,7 +30,8 @@ work through the case files.
        8 ``ring_clk`` cycles, the minimum of :doc:`interface`
    * - input driver
      - plays the input stream on ``clk_demod``: words, idle cycles, rate
-       changes, marks for the control process and ``demod_rst_n`` pulses
+       changes, marks for the control process, and ``demod_rst_n`` and
+       ``fec_rst_n`` pulses placed against the ``clk_demod`` edges
    * - rate limiter
      - a token bucket of at most 32 words refilled once every 40
        ``clk_demod`` cycles, so every window of n cycles holds at most
@@ -38,11 +39,16 @@ work through the case files.
        and a larger burst limit must be earned at the refill rate
    * - control process
      - plays the control stream on ``ring_clk``: ring accesses, status
-       checks, ``fec_rst_n`` and ``ring_rst_n`` pulses, ``msc_ready``
-       patterns, and the marks that keep it in step with the input
+       checks, ``fec_rst_n`` and ``ring_rst_n`` pulses, ``test_mode``,
+       ``msc_ready`` patterns, and the marks that keep it in step with the
+       input
    * - ring access
      - shifts 256 bits in, most significant first, pulses ``ring_strobe``
        for one cycle and shifts the 256-bit read-back out
+   * - ring map
+     - read from ``doc/ring_map.csv`` at the start of every run; the
+       configuration and each status field are placed by their position and
+       width there
    * - byte checker
      - compares every byte taken on ``msc_*`` with the expected stream, tag
        included, and checks that ``msc_valid``, ``msc_data`` and ``msc_tag``
@@ -64,12 +70,22 @@ Inputs change on the falling edge of their clock. Verilator lets a process
 that resumes on a rising edge and assigns at once be seen by the design on
 that same edge, which a four-state simulator does not do.
 
-A table is offered by shifting it into bits 255 to 140 with the read-only
-bits at 0. Status is read without side effects by offering a table that
-breaks the size rule in all four rows: it is refused, so the configuration
-stays as it is, and the read-back holds the status. This sets
+A table is offered by shifting it into the configuration fields with the
+read-only bits at 0. Status is read without side effects by offering a table
+that breaks the size rule in all four rows: it is refused, so the
+configuration stays as it is, and the read-back holds the status. This sets
 ``table_error``, which the checks expect. ``+verbose`` prints every
 read-back.
+
+The ring map is the file that ships with the block, so the bench and the
+model read it rather than keep their own positions. A run whose map can't be
+read, lacks a status field, or holds the configuration anywhere but in the
+top 116 bits ends with ``BENCH FAIL``. The model refuses a map whose fields
+overlap or leave a gap. Both were seen to fail once on a bad map, with
+``framing_errors`` moved from bit 128 to bit 129: ``make model`` stopped at
+import with the overlap, and ``make test`` failed the five runs that read
+``framing_errors`` (``r1_branches``, ``framing``, ``reset_ring``,
+``reset_demod``, ``reset_fec``). The file was restored afterwards.
 
 Expected output
 ~~~~~~~~~~~~~~~
@@ -156,9 +172,9 @@ Input stream entries (64 bits):
      - 31:0 value that the control process must have set
    * - 5
      - reset
-     - ``demod_rst_n`` low for 31:0 cycles from 47:32 ps after the falling
-       edge; the next cycles + 2 entries take one cycle each and are all
-       dropped
+     - ``demod_rst_n``, ``fec_rst_n`` or both (bits 50:48, 1 for the input
+       side and 2 for the decoder) low for 31:0 cycles from 47:32 ps after
+       the falling edge; the next cycles + 2 entries take one cycle each
    * - 6
      - rate
      - 31:0 refill period (0 for none), 47:32 burst limit
@@ -193,7 +209,8 @@ count, and exits with an error if any run fails. The build goes to
        for 16 CIFs, noise and 60 sign flips a CIF, ``msc_ready`` high three
        cycles in four; every byte and counter; prints the throughput figure
      - sustained rate, R3 (35 + 96 CUs, a last group of three CUs),
-       protection profiles, output order by start CU, power activity
+       protection profiles, output order by start CU, bank 4 of the
+       deinterleaver, power activity
    * - ``transport``
      - an EEP-4B subchannel to the transport stream beside a byte
        subchannel: sync search through false sync bytes, lock at the third
@@ -248,12 +265,21 @@ count, and exits with an error if any run fails. The build goes to
      - R5, R6, C2, C4, first word after the reset, FIFO entries held in a
        ``demod_rst_n`` alone
    * - ``reset_fec``
-     - in six CIFs at 1 ns to 46 ns after a word: ``fec_rst_n`` at its
-       minimum length alone, with ``demod_rst_n``, and all three resets for 8
-       ``ring_clk`` cycles; counters cleared, table reloaded or written
+     - first with ``test_mode`` high: a ring access whose first bit comes on
+       the first edge after ``ring_rst_n`` rises; after ``demod_rst_n`` a
+       CIF start on the first ``clk_demod`` edge and a word of CU 1000 on
+       the second; after ``fec_rst_n``, and after both, released 4 ns
+       before a ``clk_demod`` edge, a CIF start on the second edge and a
+       word of CU 1000 on the third; ``framing_errors`` read after each.
+       Then ``test_mode`` low, the first bit after ``ring_rst_n`` and the
+       words on the first two edges after ``demod_rst_n`` lost again. Then
+       in six CIFs at 1 ns to 46 ns after a word: ``fec_rst_n`` at its
+       minimum length alone, with ``demod_rst_n``, and all three resets for
+       8 ``ring_clk`` cycles; counters cleared, table reloaded or written
        again; then ``fec_rst_n`` at 24 times from 1 ns to 208 ns after a
        strobe edge, and the last table (EEP-2B) decoded
-     - R5, C2, resets together, table reload
+     - reset bypass in test mode and the return from it, R5, C2, resets
+       together, table reload
    * - ``overflow``
      - ``msc_ready`` low 2,048 cycles out of every 2,176 with no loss at the
        sustained input rate (the 1,500-cycle worst case of
@@ -262,6 +288,105 @@ count, and exits with an error if any run fails. The build goes to
        erased, every frame exact; ``msc_ready`` low for 30,000 cycles with
        the overruns counted
      - R6, C5, output buffer rule
+
+Run time
+~~~~~~~~
+
+Every run is bound by the input rate. A case needs 16 CIFs after each
+restart before a frame is checked, and its words go in at the bound of one
+every 40 ``clk_demod`` cycles, about 0.6 ms of simulated time for 1,000
+words. The workload takes 40% of the bench but can't be made much shorter.
+Below 273 CUs (68 groups) bank 4 of the deinterleaver is never used, and at
+245 CUs the mutant that inverts the read enable of bank 4 survived. Its four
+frames must also hold 9,540 data bits or more for 21.82 Mbit/s, since the
+figure leaves out six tail steps a frame. ``make cases`` fails on a workload
+below either bound. No run was shortened.
+
+.. list-table:: Run lengths
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - run
+     - input words
+     - simulated
+     - wall time in sign-off's bench check
+   * - ``workload``
+     - 41,344
+     - 25 ms
+     - 32.1 s
+   * - ``transport``
+     - 10,608
+     - 7 ms
+     - 7.3 s
+   * - ``r1_branches``
+     - 1,096
+     - 0.73 ms
+     - 0.8 s
+   * - ``framing``
+     - 4,380
+     - 3 ms
+     - 3.7 s
+   * - ``table_change``
+     - 5,440
+     - 3 ms
+     - 4.4 s
+   * - ``table_rules``
+     - 4,864
+     - 3 ms
+     - 4.0 s
+   * - ``reset_ring``
+     - 1,536
+     - 2 ms
+     - 2.7 s
+   * - ``reset_demod``
+     - 3,856
+     - 3 ms
+     - 3.2 s
+   * - ``reset_fec``
+     - 6,916
+     - 5 ms
+     - 6.3 s
+   * - ``overflow``
+     - 5,888
+     - 4 ms
+     - 5.1 s
+
+Sign-off notes that the runs take 69 s together, above the 40 s that it
+advises for gate simulation and mutants. This is open.
+
+``make ci`` runs sign-off's lock, design, bench, mutants and coverage checks
+in one call (``make signoff-function``, ``-j 4``). Coverage was added at the
+RTL freeze. The times below were measured on the CI machine while other jobs
+ran on it (load 11 to 15 on 15 cores), so they vary by a tenth or more.
+
+.. list-table:: Function checks at ``-j 4``
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - check
+     - before, each check alone (without the test-mode part)
+     - after, all in one call
+   * - ``bench``
+     - 37 s, runs 56 s in all
+     - 102 s, runs 69 s in all
+   * - ``coverage``
+     - 45 s, lines 95.8%, branches 91.8%
+     - 115 s, lines 95.8%, branches 91.9%
+   * - ``mutants``
+     - 779 s, 26 of 30 and 14 of 20 caught
+     - 923 s, 27 of 30 and 15 of 20 caught
+   * - whole call
+     - 861 s in three calls, coverage not in CI
+     - 924 s
+
+In one call the bench and coverage checks run beside the mutants, so the
+call takes little more than the mutants alone. The test-mode part of
+``reset_fec`` catches the two mutants of ``reset_sync`` that survived before
+(a ``test_mode`` stuck at 0 in ``u_rst_fec`` and a ``rst_in_n`` stuck at 0
+in the bypass of ``u_rst_ring``). The call took 924 s against 816 s for the
+bench and mutants checks before, part of it from the heavier load, so CI
+with coverage is expected to take about two minutes more than the 20
+minutes it took without. ``.ci/run`` itself was not timed.
 
 Throughput
 ~~~~~~~~~~
@@ -341,8 +466,13 @@ came out short.
 Not covered
 -----------
 
-* Scan shift and ``test_mode``: both are held at 0. The scan chains have
-  their own simulation.
+* Scan shift: ``scan_en`` is held at 0, and ``test_mode`` is high only in
+  the first part of ``reset_fec``. The scan chains have their own
+  simulation.
+* The test-mode bypass of the read-side FIFO pointer synchronizer. With
+  the bypass taken out of ``u_rst_fifo_rd`` alone, ``reset_fec`` still
+  passes, because the read pointer is zero at the release either way and a
+  read side that starts two ``clk_fec`` edges late shows at no port.
 * Unknown values: Verilator has two states, so the port checks for unknown
   values act only in a four-state simulator. The bench compiles and runs
   under Icarus Verilog 13 (``-g2012``).
@@ -361,8 +491,6 @@ Open points
 * The status snapshot may be up to 12 ``ring_clk`` cycles old. The bench
   reads counters only while the input is paused and the decoder is idle, or
   where a count is fixed whatever the age.
-* ``test_mode`` is held at 0, so its bypass of the reset synchronizers is
-  not exercised; one mutant there survives the runs.
 * After all three resets the ring's configuration is empty, so the reloaded
   table equals the empty applied one and is discarded. The bench writes the
   table again and checks only what follows.
