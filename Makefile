@@ -48,7 +48,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place scan cts groute route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place scan cts groute trunks route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -59,6 +59,7 @@ place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
 scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_1_groute.odb
+trunks: $(BUILD)/7_2_trunks.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
@@ -132,9 +133,22 @@ $(STAMPS)/7_1_groute: FORCE | $(BUILD)/6_cts.odb
 $(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
 	$(OPENROAD_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
 
-# detailed route
-$(STAMPS)/7_route: FORCE | $(BUILD)/7_1_groute.odb
-	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/kit.tcl $(FLOW_COMMON),)
+# clock trunks routed first, alone, in rounds of nets whose pin windows stay apart
+$(STAMPS)/7_2_trunks: FORCE | $(BUILD)/7_1_groute.odb
+	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route_trunks.tcl flow/kit.tcl $(FLOW_COMMON),)
+
+$(BUILD)/7_2_trunks.odb: $(STAMPS)/7_2_trunks
+	rm -f $(BUILD)/7_2_trunks.rounds
+	round=0; while :; do \
+	  TRUNK_ROUND=$$round timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 | tee $(LOGS)/7_2_trunks_$$round.log; \
+	  rounds=$$(cat $(BUILD)/7_2_trunks.rounds); \
+	  round=$$((round + 1)); \
+	  test $$round -lt $$rounds || break; \
+	done
+
+# detailed route of the rest, around the trunks
+$(STAMPS)/7_route: FORCE | $(BUILD)/7_2_trunks.odb
+	$(call hash_inputs,$@,$(BUILD)/7_2_trunks.odb flow/route.tcl flow/kit.tcl $(FLOW_COMMON),)
 
 $(BUILD)/7_route.odb: $(STAMPS)/7_route
 	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
@@ -166,15 +180,11 @@ VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(VIEWS)/trunk_report.txt
 VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/kit.tcl flow/timing.tcl $(FLOW_COMMON)
 
-# The ring register map is not in the tree yet. Once it is, set RING_MAP_REQUIRED to 1, so that a missing map stops the views.
+# the ring register map that the testbench and the model read
 RING_MAP ?= doc/ring_map.csv
-RING_MAP_REQUIRED ?= 0
-ifneq ($(RING_MAP_REQUIRED)$(wildcard $(RING_MAP)),0)
 VIEW_FILES += $(VIEWS)/ring_map.csv
-endif
 
 views: $(VIEW_FILES)
-	@$(if $(wildcard $(RING_MAP)),,echo "views: $(RING_MAP) is not in the tree, so the views hold no ring register map")
 	$(MAKE) --no-print-directory check-abstract check-views-sdc
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb flow/abstract.py

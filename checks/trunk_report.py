@@ -1,6 +1,6 @@
 """usage: openroad -python -exit checks/trunk_report.py ROUTED.odb REPORT.txt
            [--clock PORT ...] [--design design.json] [--layers Metal4,Metal5]
-           [--pin-reach 10] [--settings flow/settings.tcl]
+           [--pin-reach UM] [--settings flow/settings.tcl]
 """
 
 import argparse
@@ -25,7 +25,7 @@ parser.add_argument("report")
 parser.add_argument("--clock", action="append", default=[])
 parser.add_argument("--design", default=str(here.parent / "design.json"))
 parser.add_argument("--layers", default="Metal4,Metal5")
-parser.add_argument("--pin-reach", type=float, default=10.0)
+parser.add_argument("--pin-reach", type=float)
 parser.add_argument("--settings", default=str(here.parent / "flow" / "settings.tcl"))
 args = parser.parse_args()
 
@@ -50,6 +50,8 @@ dbu = block.getDbUnitsPerMicron()
 
 # the flow's typical Liberty tells register clock pins from tree cell inputs
 libraries = design.evalTclString(f"source {args.settings}; liberty_files typ").split()
+if args.pin_reach is None:
+    args.pin_reach = float(design.evalTclString("set trunk_pin_reach"))
 for library in libraries:
     if not Path(library).is_file():
         fail(f"cannot read {library}")

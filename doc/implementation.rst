@@ -226,7 +226,8 @@ Constraints
 
 ``flow/sdc/func.sdc`` holds the mission mode and ``flow/sdc/shift.sdc`` the
 scan shift mode. Both read the port budgets against the mean clock arrival of
-each clock's registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so
+each clock's registers (``at_mean_arrival``, a procedure that the sign-off
+command installs), so
 before the tree the delays count from the ideal clock. Clocks are not
 propagated before clock tree synthesis.
 
@@ -447,10 +448,40 @@ rule and every signal layer. The builder's own rule is turned off
 buffers stand in rows, so its trunk runs in the logic band and the pockets,
 and Metal5 over the SRAMs stays with the grid.
 
-The detailed router treats the guides as a preference. In run 008, 46 of 967
-trunk nets left them for 5 to 42 um of Metal2 or Metal3 more than 10 um from
-a pin, mostly short nets between neighbouring tree buffers, and the trunk
-report fails on them. The rule itself holds on every trunk net.
+The detailed router treats the guides as a preference, and a stack of four
+vias costs it more than a short run on Metal3 outside them. In run 008, 46 of
+967 trunk nets ran 5 to 42 um on Metal2 or Metal3 between neighbouring tree
+cells, though their guides lay on Metal5 (runs/010-trunk-routing.rst).
+Trunks are therefore routed first and alone, by ``flow/route_trunks.tcl``,
+and the other nets are routed around them.
+
+A trunk may use Metal2 and Metal3 only in a window around each of its own
+pins, 1.68 um beyond the pin on every side. The window holds what pin access
+needs. A stacked via from the Metal1 pin carries Metal2 and Metal3 pads that
+must reach the minimum area of 0.144 um2, which is 0.72 um of a 0.2 um wire,
+and a Metal3 jog of up to two Metal4 pitches (0.96 um) reaches a Metal4
+track that takes a double-width wire at double spacing. Everywhere outside
+the windows, Metal2 and Metal3 are covered by routing obstructions while the
+trunks are routed, and every other net is left without guides, so the router
+leaves it unrouted.
+
+An obstruction holds for every net, so a trunk could still run through the
+window of another trunk's pin nearby (a gate output through the window of the
+buffer that it drives). Trunks whose windows come within 0.3 um of each
+other are therefore routed in different rounds, which a greedy colouring of
+the nets gives (seven rounds in run 010). Each round runs in a session of its
+own, because a second ``detailed_route`` in one session kept the first one's
+obstructions and ran ten times slower. In a later round, the pin stubs of
+earlier rounds are left open by 0.95 um, since the path iterator does not
+return the router's minimum-area patches.
+
+``flow/route.tcl`` then removes the guides of every routed trunk, so the
+router keeps the trunks as they are and routes the other nets around them.
+With their guides in place, the router took up 173 of the trunks again in
+the second pass and ran them up to 225 um on Metal3.
+
+The trunk report judges every trunk net against the same window: no wire
+below Metal4 more than 1.68 um from a pin of the net.
 
 Timing repair
 ~~~~~~~~~~~~~

@@ -428,7 +428,8 @@ and fails unless each fails there for the fault planted in it.
    * - ``check-trunks``
      - ``checks/trunk_report.py``
      - layer and width of every trunk net, none on the default rule, no
-       wire off Metal4 and Metal5 more than 10 um from a pin
+       wire off Metal4 and Metal5 more than 1.68 um from a pin of the net
+       (the pin-access window derived in the implementation document)
      - fail, 46 of 967 nets off Metal4 and Metal5 (worst 42.4 um)
    * - ``check-tm2``
      - ``checks/tm2_spacing.py``

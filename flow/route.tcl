@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 
-set source 7_1_groute
+set source 7_2_trunks
 set target 7_route
 read_views slow
 read_db $build/$source.odb
@@ -12,6 +12,17 @@ if {![grt::have_routes]} {
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
   -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
 set route_arguments [list -droute_end_iter $route_iterations -verbose 1]
+
+# Trunks lose their guides, so the router keeps them as routed and never takes them up again.
+set rule [[ord::get_db_block] findNonDefaultRule $clock_trunk_rule]
+set frozen 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] == $rule && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr frozen
+  }
+}
+puts "$frozen routed trunk nets kept as they are"
 detailed_route {*}$route_arguments -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 10
 
 # Each round of diodes reroutes only the nets it touched, but still reruns the router's first passes.

@@ -39,7 +39,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set rule [$block findNonDefaultRule $clock_trunk_rule]
 set trunks {}
-set parked {}
+set others {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
@@ -47,7 +47,7 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] == $rule} {
     lappend trunks $net
   } else {
-    lappend parked [park_guides $net]
+    lappend others $net
   }
 }
 
@@ -118,6 +118,9 @@ foreach entry $order {
   set rounds [expr {max($rounds, $chosen + 1)}]
 }
 
+set current_nets [lmap net $trunks { expr {$round_of([$net getId]) == $round ? $net : [continue]} }]
+set parked [lmap net $others { park_guides $net }]
+
 # This round's windows, and room for the pin stubs of earlier rounds. The path iterator leaves out the
 # router's minimum-area patches, so a stub's room reaches past its via by a whole patch and its spacing.
 set stub [expr {round($trunk_stub_margin * $dbu)}]
@@ -126,7 +129,7 @@ set waiting {}
 set current 0
 foreach net $trunks {
   set id [$net getId]
-  if {$round_of($id) == $round} {
+  if {$net in $current_nets} {
     incr current
     foreach window $windows($id) {
       $open push [odb::newSetFromRect {*}$window]
