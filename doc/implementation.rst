@@ -439,7 +439,8 @@ Trunk rule
 ~~~~~~~~~~
 
 Trunk nets carry the non-default rule ``clock_trunk``, twice the default
-width and spacing on Metal4 and Metal5, and global routing takes their layers
+width on Metal4 and Metal5 (and twice the spacing until the trunks are
+routed), and global routing takes their layers
 from the clock range of ``set_routing_layers``, Metal4 to Metal5. Global
 routing applies that range to trunk nets only, so leaves keep the default
 rule and every signal layer. The builder's own rule is turned off
@@ -478,7 +479,13 @@ return the router's minimum-area patches.
 ``flow/route.tcl`` then removes the guides of every routed trunk, so the
 router keeps the trunks as they are and routes the other nets around them.
 With their guides in place, the router took up 173 of the trunks again in
-the second pass and ran them up to 225 um on Metal3.
+the second pass and ran them up to 225 um on Metal3. The rule keeps twice
+the default spacing while the trunks are routed, so trunks stay apart from
+each other. Before the other nets are routed, its spacing falls to the
+layer's own (0.21 um, and the kit's wide-wire spacing where it applies),
+because the router does not hold a net at a double spacing from a trunk that
+it does not route. With the double spacing kept, 567 spacing errors on
+Metal4 and Metal5 stayed after five iterations.
 
 The trunk report judges every trunk net against the same window: no wire
 below Metal4 more than 1.68 um from a pin of the net.
