@@ -137,6 +137,9 @@ foreach net $trunks {
   } elseif {$round_of($id) > $round} {
     lappend waiting [park_guides $net]
   } else {
+    # Earlier rounds lose their guides too, so the router keeps them: taken up, a trunk found its windows closed
+    # and stayed open (DRT-0206).
+    lappend waiting [park_guides $net]
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set step [odb::dbWirePathShape]
