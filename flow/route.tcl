@@ -28,12 +28,6 @@ foreach net [$block getNets] {
 }
 puts "[array size trunk_guides] routed trunk nets kept as they are"
 
-# The router holds no net at a rule's double spacing from a net that it does not route (563 spacing errors on
-# Metal4 and Metal5 stayed), so the trunk rule keeps its double width but takes the layer's own spacing now.
-foreach name $clock_trunk_layers {
-  set layer [[ord::get_db_tech] findLayer $name]
-  [$rule getLayerRule $layer] setSpacing [$layer getSpacing]
-}
 detailed_route {*}$route_arguments -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 10
 
 # Each round of diodes reroutes only the nets it touched, but still reruns the router's first passes.

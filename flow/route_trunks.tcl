@@ -33,6 +33,13 @@ proc restore_guides {net guides} {
   }
 }
 
+# The router holds no net at a rule's double spacing from a net that it does not route, so the trunk rule keeps
+# its double width but takes the layer's own spacing (and the kit's wide-wire spacing) from here on.
+foreach name $clock_trunk_layers {
+  set layer [[ord::get_db_tech] findLayer $name]
+  [[[ord::get_db_block] findNonDefaultRule $clock_trunk_rule] getLayerRule $layer] setSpacing [$layer getSpacing]
+}
+
 # trunk nets alone: every other net loses its guides, which the router then leaves unrouted
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
