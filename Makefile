@@ -133,18 +133,12 @@ $(STAMPS)/7_1_groute: FORCE | $(BUILD)/6_cts.odb
 $(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
 	$(OPENROAD_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
 
-# clock trunks routed first, alone, in rounds of nets whose pin windows stay apart
+# clock trunks routed first, alone
 $(STAMPS)/7_2_trunks: FORCE | $(BUILD)/7_1_groute.odb
 	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route_trunks.tcl flow/kit.tcl $(FLOW_COMMON),)
 
 $(BUILD)/7_2_trunks.odb: $(STAMPS)/7_2_trunks
-	rm -f $(BUILD)/7_2_trunks.rounds
-	round=0; while :; do \
-	  TRUNK_ROUND=$$round timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 | tee $(LOGS)/7_2_trunks_$$round.log; \
-	  rounds=$$(cat $(BUILD)/7_2_trunks.rounds); \
-	  round=$$((round + 1)); \
-	  test $$round -lt $$rounds || break; \
-	done
+	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 | tee $(LOGS)/7_2_trunks.log
 
 # detailed route of the rest, around the trunks
 $(STAMPS)/7_route: FORCE | $(BUILD)/7_2_trunks.odb
