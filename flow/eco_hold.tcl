@@ -32,7 +32,7 @@ report_corner_slack $reports/${target}_pre_slack.txt
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
   -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
@@ -43,11 +43,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
-# nets of new or moved cells lose their wires and are routed again
+# Nets of new, moved or flipped cells lose their wires and are routed again. A wire left on a flipped cell's
+# pin reads as a diagonal (DRT-1010).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
     continue
   }
   foreach term [$inst getITerms] {
