@@ -153,7 +153,8 @@ $(STAMPS)/7_3_eco: FORCE | $(BUILD)/7_route.odb
 	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/eco_hold.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
 
 $(BUILD)/7_3_eco.odb: $(STAMPS)/7_3_eco
-	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_3_eco.log
+	ECO_STEP=extract $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_3_eco_extract.log
+	ECO_STEP=repair timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_3_eco.log
 
 # fill, final database, netlist, parasitics at each corner, GDS
 $(STAMPS)/8_final: FORCE | $(BUILD)/7_3_eco.odb

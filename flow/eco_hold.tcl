@@ -13,17 +13,23 @@ set_propagated_clock [all_clocks]
 set_dont_use $timing_dont_use
 unset_dont_use $hold_cells
 
-# extracted parasitics, spread to the corners as the final stage does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/${target}_typ.spef
-set nominal [open $build/${target}_typ.spef]
-set text [read $nominal]
-close $nominal
-foreach {corner scale} $extraction_spread {
-  set spef [open $build/${target}_$corner.spef w]
-  puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-  close $spef
+# Extraction drops the router's patches and leaves branch wires that the router then reads as diagonals
+# (DRT-1010), so it runs in a session of its own, which saves nothing.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/${target}_typ.spef
+  set nominal [open $build/${target}_typ.spef]
+  set text [read $nominal]
+  close $nominal
+  foreach {corner scale} $extraction_spread {
+    set spef [open $build/${target}_$corner.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $spef
+  }
+  exit
+}
+foreach corner {slow fast} {
   read_spef -corner $corner $build/${target}_$corner.spef
 }
 report_corner_slack $reports/${target}_pre_slack.txt
