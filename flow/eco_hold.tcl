@@ -34,8 +34,22 @@ foreach corner {slow fast} {
 }
 report_corner_slack $reports/${target}_pre_slack.txt
 
-# hold buffers on the shift paths too, then legalized
+# Hold buffers on the shift paths too, then legalized. The trunks have no guides left, so the cells of the
+# clock trees stay where they are, or their trunks would stay open (DRT-0206).
 set block [ord::get_db_block]
+set rule [$block findNonDefaultRule $clock_trunk_rule]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] == $rule} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $held} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
@@ -47,6 +61,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, moved or flipped cells lose their wires and are routed again. A wire left on a flipped cell's
