@@ -150,7 +150,7 @@ $(BUILD)/7_route.odb: $(STAMPS)/7_route
 
 # hold repaired on extracted parasitics of the routed layout, and routed again where cells came or moved
 $(STAMPS)/7_3_eco: FORCE | $(BUILD)/7_route.odb
-	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/eco_hold.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
+	$(call hash_inputs,$@,$(BUILD)/7_route.odb $(BUILD)/7_1_groute.guide flow/eco_hold.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
 
 $(BUILD)/7_3_eco.odb: $(STAMPS)/7_3_eco
 	ECO_STEP=extract $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_3_eco_extract.log

@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
   -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+
+# The trunks get their global-route guides back: where the router takes one up beside a new route, it must be
+# able to route it again (seven trunks stayed open without them, DRT-0206).
+read_guides $build/7_1_groute.guide
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
