@@ -48,7 +48,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place scan cts groute trunks route eco final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place scan cts groute route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -59,9 +59,7 @@ place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
 scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_1_groute.odb
-trunks: $(BUILD)/7_2_trunks.odb
 route: $(BUILD)/7_route.odb
-eco: $(BUILD)/7_3_eco.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # synthesis
@@ -134,31 +132,16 @@ $(STAMPS)/7_1_groute: FORCE | $(BUILD)/6_cts.odb
 $(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
 	$(OPENROAD_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
 
-# clock trunks routed first, alone
-$(STAMPS)/7_2_trunks: FORCE | $(BUILD)/7_1_groute.odb
-	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route_trunks.tcl flow/kit.tcl $(FLOW_COMMON),)
-
-$(BUILD)/7_2_trunks.odb: $(STAMPS)/7_2_trunks
-	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 | tee $(LOGS)/7_2_trunks.log
-
-# detailed route of the rest, around the trunks
-$(STAMPS)/7_route: FORCE | $(BUILD)/7_2_trunks.odb
-	$(call hash_inputs,$@,$(BUILD)/7_2_trunks.odb flow/route.tcl flow/kit.tcl $(FLOW_COMMON),)
+# detailed route
+$(STAMPS)/7_route: FORCE | $(BUILD)/7_1_groute.odb
+	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/kit.tcl $(FLOW_COMMON),)
 
 $(BUILD)/7_route.odb: $(STAMPS)/7_route
 	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
-# hold repaired on extracted parasitics of the routed layout, and routed again where cells came or moved
-$(STAMPS)/7_3_eco: FORCE | $(BUILD)/7_route.odb
-	$(call hash_inputs,$@,$(BUILD)/7_route.odb $(BUILD)/7_1_groute.guide flow/eco_hold.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
-
-$(BUILD)/7_3_eco.odb: $(STAMPS)/7_3_eco
-	ECO_STEP=extract $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_3_eco_extract.log
-	ECO_STEP=repair timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/eco_hold.tcl 2>&1 | tee $(LOGS)/7_3_eco.log
-
 # fill, final database, netlist, parasitics at each corner, GDS
-$(STAMPS)/8_final: FORCE | $(BUILD)/7_3_eco.odb
-	$(call hash_inputs,$@,$(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/gds.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_COMMON),)
+$(STAMPS)/8_final: FORCE | $(BUILD)/7_route.odb
+	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/final.tcl flow/report.tcl flow/gds.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_COMMON),)
 
 $(BUILD)/6_final.odb: $(STAMPS)/8_final
 	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/8_final.log

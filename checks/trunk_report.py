@@ -1,6 +1,6 @@
 """usage: openroad -python -exit checks/trunk_report.py ROUTED.odb REPORT.txt
            [--clock PORT ...] [--design design.json] [--layers Metal4,Metal5]
-           [--pin-reach UM] [--settings flow/settings.tcl]
+           [--pin-reach 1.68] [--settings flow/settings.tcl]
 """
 
 import argparse
@@ -25,7 +25,10 @@ parser.add_argument("report")
 parser.add_argument("--clock", action="append", default=[])
 parser.add_argument("--design", default=str(here.parent / "design.json"))
 parser.add_argument("--layers", default="Metal4,Metal5")
-parser.add_argument("--pin-reach", type=float)
+# Other layers are allowed within a pin-access window around each pin of the net: a stacked via from the
+# Metal1 pin with Metal2 and Metal3 pads at minimum area (0.72 um at 0.2 um width), and a Metal3 jog of two
+# Metal4 pitches (0.96 um) to a track that takes the double-width wire.
+parser.add_argument("--pin-reach", type=float, default=1.68)
 parser.add_argument("--settings", default=str(here.parent / "flow" / "settings.tcl"))
 args = parser.parse_args()
 
@@ -50,8 +53,6 @@ dbu = block.getDbUnitsPerMicron()
 
 # the flow's typical Liberty tells register clock pins from tree cell inputs
 libraries = design.evalTclString(f"source {args.settings}; liberty_files typ").split()
-if args.pin_reach is None:
-    args.pin_reach = float(design.evalTclString("set trunk_pin_reach"))
 for library in libraries:
     if not Path(library).is_file():
         fail(f"cannot read {library}")

@@ -153,13 +153,6 @@ set antenna_margin 30
 set antenna_rounds 3
 set route_threads 8
 set route_iterations 64
-# Trunks are routed first, and may use Metal2 and Metal3 only this far around their own pins: a stacked via
-# from the Metal1 pin with Metal2 and Metal3 pads at minimum area (0.72 um at 0.2 um width), and a Metal3 jog
-# of two Metal4 pitches (0.96 um) to a track that takes a double-width wire at double spacing.
-set trunk_pin_reach 1.68
-set trunk_access_layers {Metal2 Metal3}
-set trunk_window_spacing 0.3
-set trunk_stub_margin 0.95
 
 # final: fill, and extraction by the kit's rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
