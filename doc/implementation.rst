@@ -89,10 +89,13 @@ exactly 52%. The figures from the synthesis of 25 December 2026 (build folder
 
 The die and the core are both L polygons, so rows exist only in the L. The
 core is inset by 4.8 um in x and 3.78 um (one row) in y. Under the notch the
-inset is rounded up to the next row boundary (4.2 um at the frozen outline,
-so the east leg ends at y 1360.80 um). Left off the row grid, that edge is
-rounded up by ``initialize_floorplan``, and the extra row's top rail lies
-0.2 um from the notch, where the grid places neither rail nor via. The notch
+core edge (y 1361.22 um) is off the row grid, and ``initialize_floorplan``
+rounds it up to an extra row whose top VSS rail lies 0.2 um from the notch,
+where the grid places neither rail nor via. That row is the VSS hot spot of
+the static drop (runs/009-ir-asymmetry.rst). Moving the edge down to the row
+boundary at 1360.80 um removes it. The fix was built through routing in run
+011 but is not in the flow, because that run did not reach a clean layout
+and the released database is run 008's. The notch
 also gets a hard placement blockage and a routing obstruction on every routing
 layer, so that no cell, wire or strap of this block lands there. Tracks on Metal1 to
 Metal5 have a pitch of 0.48 um in x and 0.42 um in y, on the grid of the cells.
@@ -439,8 +442,7 @@ Trunk rule
 ~~~~~~~~~~
 
 Trunk nets carry the non-default rule ``clock_trunk``, twice the default
-width on Metal4 and Metal5 (and twice the spacing until the trunks are
-routed), and global routing takes their layers
+width and spacing on Metal4 and Metal5, and global routing takes their layers
 from the clock range of ``set_routing_layers``, Metal4 to Metal5. Global
 routing applies that range to trunk nets only, so leaves keep the default
 rule and every signal layer. The builder's own rule is turned off
@@ -450,45 +452,25 @@ buffers stand in rows, so its trunk runs in the logic band and the pockets,
 and Metal5 over the SRAMs stays with the grid.
 
 The detailed router treats the guides as a preference, and a stack of four
-vias costs it more than a short run on Metal3 outside them. In run 008, 46 of
-967 trunk nets ran 5 to 42 um on Metal2 or Metal3 between neighbouring tree
-cells, though their guides lay on Metal5 (runs/010-trunk-routing.rst).
-Trunks are therefore routed first and alone, by ``flow/route_trunks.tcl``,
-and the other nets are routed around them.
+vias costs it more than a short run on Metal3 outside them. In run 008, 46
+of 967 trunk nets ran 5 to 42 um on Metal2 or Metal3 between neighbouring
+tree cells, though their guides lay on Metal5, and 488 had such wire more
+than 1.68 um from a pin of the net. The trunk report allows other layers only
+within that window, which holds what pin access needs: a stacked via from
+the Metal1 pin with Metal2 and Metal3 pads at the minimum area of 0.144 um2
+(0.72 um of a 0.2 um wire), and a Metal3 jog of up to two Metal4 pitches
+(0.96 um) to a track that takes a double-width wire at double spacing. The
+report fails on this layout, and the item is open.
 
-A trunk may use Metal2 and Metal3 only in a window around each of its own
-pins, 1.68 um beyond the pin on every side. The window holds what pin access
-needs. A stacked via from the Metal1 pin carries Metal2 and Metal3 pads that
-must reach the minimum area of 0.144 um2, which is 0.72 um of a 0.2 um wire,
-and a Metal3 jog of up to two Metal4 pitches (0.96 um) reaches a Metal4
-track that takes a double-width wire at double spacing. Everywhere outside
-the windows, Metal2 and Metal3 are covered by routing obstructions while the
-trunks are routed, and every other net is left without guides, so the router
-leaves it unrouted.
-
-An obstruction holds for every net, so a trunk could still run through the
-window of another trunk's pin nearby (a gate output through the window of the
-buffer that it drives). Trunks whose windows come within 0.3 um of each
-other are therefore routed in different rounds, which a greedy colouring of
-the nets gives (seven rounds in run 010). Each round runs in a session of its
-own, because a second ``detailed_route`` in one session kept the first one's
-obstructions and ran ten times slower. In a later round, the pin stubs of
-earlier rounds are left open by 0.95 um, since the path iterator does not
-return the router's minimum-area patches.
-
-``flow/route.tcl`` then removes the guides of every routed trunk, so the
-router keeps the trunks as they are and routes the other nets around them.
-With their guides in place, the router took up 173 of the trunks again in
-the second pass and ran them up to 225 um on Metal3. The rule keeps twice
-the default spacing while the trunks are routed, so trunks stay apart from
-each other. Before the other nets are routed, its spacing falls to the
-layer's own (0.21 um, and the kit's wide-wire spacing where it applies),
-because the router does not hold a net at a double spacing from a trunk that
-it does not route. With the double spacing kept, 567 spacing errors on
-Metal4 and Metal5 stayed after five iterations.
-
-The trunk report judges every trunk net against the same window: no wire
-below Metal4 more than 1.68 um from a pin of the net.
+Three remedies were tried (runs/010-trunk-routing.rst and
+runs/011-closure.rst). Rerouting the failing nets on the routed database
+made 181 fail. Routing the trunks first and alone, with Metal2 and Metal3
+obstructed outside their windows, left 197 of 981 outside the window and 5
+more than 10 um from a pin, but the second detailed route, which was to keep
+them by removing their guides, edited some of them anyway without checking
+them, and left trunks open. Routing them in rounds of nets whose windows
+stay apart stopped with open nets in the third round. The flow therefore
+routes the trunks with the other nets, as in run 008.
 
 Timing repair
 ~~~~~~~~~~~~~

@@ -584,12 +584,14 @@ sign-off report, builds nothing and takes about 4 minutes. ``BUILD`` and
 Open points
 -----------
 
-* The trunk report fails on 46 of 967 trunk nets (run 008), which carry up
-  to 42 um of Metal2 or Metal3. Every trunk net is on its double-width rule.
+* The trunk report fails: 488 of 967 trunk nets carry Metal2 or Metal3 more
+  than 1.68 um from a pin of the net, 46 of them more than 10 um (up to
+  42 um). Every trunk net is on its double-width rule.
 * The fast-corner hold slack is 11 ps, on a scan hop.
 * The drop is static, at the average power of one bench run. Dynamic drop
-  is not analysed, and why ``VSS`` drops ten times more than ``VDD`` is not
-  understood.
+  is not analysed. ``VSS`` drops ten times more than ``VDD`` because the
+  east leg's top row has a ``VSS`` rail that no strap reaches
+  (runs/009-ir-asymmetry.rst). The fix is known and not in this database.
 * The SRAMs add 0.018 mW by the kit's Liberty, which looks low for nine
   macros and is not checked against another source. Glitch power is not
   counted, since the activity comes from a run without cell delays.
@@ -598,7 +600,3 @@ Open points
   ``test_mode`` opens only in ``shift``.
 * The ``clk_fec`` and ``ring_clk`` port nets run about 1 mm inside the block
   to their first buffer, and that wire is most of their port load.
-* The views of run 008 predate the stand-alone SDCs, the netlist with every
-  instance and the OVERLAP outline, and their abstract obstructs TopMetal2
-  over the notch. This section follows ``make views`` once the new views are
-  in the flow. ``doc/ring_map.csv`` is not yet in the repository.

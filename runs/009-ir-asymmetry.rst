@@ -48,8 +48,12 @@ have carried VDD.
 Fix
 ---
 
-``flow/floorplan.tcl`` now puts the core edge under the notch on the row
-boundary below, at 1360.80 um, 4.2 um from the notch. The east leg ends
+The fix puts the core edge under the notch on the row
+boundary below, at 1360.80 um, 4.2 um from the notch (commit e1b6a3d, with
+f4976b8). It is not in the flow now: run 011 carried it through routing, but
+that run did not reach a clean layout, and the flow went back to run 008's
+with the fix (runs/011-closure.rst). The released database keeps the unfed
+row and the 1.03% VSS drop, which meets the 3% limit. The east leg ends
 with the R0 row 358, whose VDD rail at 1360.80 um runs the full width with a
 via stack at every VDD strap. The floorplan, macro, grid and placement stages
 were rerun on the run 008 netlist in a separate build folder. The project's
