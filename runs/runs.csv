@@ -9,3 +9,4 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 008-rtl-freeze-signoff,2026-12-25,26f4175,6_final,clk_fec,0.488,0.000,0.011,0,0,1160819,n/a,sign-off at slow/typ/fast in func and shift; no slew or load miss; drc and lvs pass
 011-closure,2026-12-25,20594aa,7_1_groute,clk_fec,1.173,0.000,0.050,0,n/a,n/a,n/a,notch rows on the row grid; stages to global routing built from a846025 with the same inputs
 011-closure,2026-12-25,20594aa,6_final,clk_fec,0.804,0.000,-0.078,0,0,n/a,n/a,trunk pass then second route; flow report on extracted parasitics; 14 fast hold misses; seven trunks open (found by the ECO's router); no sign-off; flow reverted
+012-release,2026-12-26,53603cb,6_final,clk_fec,0.488,0.000,0.011,0,0,1160819,n/a,sign-off of run 008's database (no stage rebuilt); SIGNOFF PASS from the command; own checks pass but the trunk report (488 of 967 outside the 1.68 um window)
