@@ -134,7 +134,7 @@ $(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
 
 # detailed route
 $(STAMPS)/7_route: FORCE | $(BUILD)/7_1_groute.odb
-	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/kit.tcl $(FLOW_COMMON),)
+	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/route_opens.py flow/kit.tcl $(FLOW_COMMON),)
 
 $(BUILD)/7_route.odb: $(STAMPS)/7_route
 	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log

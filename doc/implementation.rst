@@ -500,6 +500,20 @@ up to 64 iterations. Antennas are checked after it, and each of up to three
 rounds of diodes is followed by another detailed route. Nothing is routed
 above Metal5, and TopMetal2 carries nothing of the block.
 
+The stage then saves ``7_route.odb`` and checks it for open nets with
+``flow/route_opens.py``. The script orders every wire with OpenDB's
+``orderWires``, as extraction does, which rebuilds each net as trees from the
+pin shapes its wire touches. Every signal and clock net of two pins or more
+must then be one tree that reaches all of its pins, and supply and special
+nets are left out. A net without wire, a wire in more than one piece or a pin
+that no wire reaches stops the stage with the count and the first nets. The
+database is then renamed ``7_route_open.odb`` for inspection, so make finds no
+``7_route.odb`` and routes again on the next call. The check is needed because
+the detailed router checks only the nets it routes. In run 011 a second
+detailed route edited trunks that it was not routing, left a Metal5 branch of
+``clknet_5_3_0_clk_fec_regs`` open and reported no error. On run 008's
+database the check takes 4 s and passes on all 52012 nets.
+
 The first routed layout had 137 pins over the 1.2 ns slew limit at the slow
 corner, on long nets from weak flops. One of them, 830 um from a read-data
 register to its load, was estimated at 78 fF and 0.54 ns after global
@@ -748,8 +762,9 @@ Stages
      - ``flow/groute.tcl``
      - ``7_1_groute.odb``, ``reports/7_1_*.txt``
    * - ``7_route``
-     - ``flow/route.tcl``
-     - ``7_route.odb``, ``reports/7_2_*``
+     - ``flow/route.tcl``, ``flow/route_opens.py`` (Python on OpenDB)
+     - ``7_route.odb`` (``7_route_open.odb`` where a net is open),
+       ``reports/7_2_*``
    * - ``8_final``
      - ``flow/final.tcl``, ``flow/report.tcl``, ``flow/gds.py`` and
        ``flow/final_image.py`` (KLayout)
@@ -797,6 +812,9 @@ ideal clocks, the worst paths and the utilization over the L.
    * - ``check-floorplan``
      - ``checks/check_floorplan.py`` on the floorplan and the stitched
        placement
+   * - ``check-route-opens``
+     - ``flow/route_opens.py`` on ``7_route.odb`` (``CHECK_ROUTE``), the
+       route stage's own check run again
    * - ``check-derate``
      - ``checks/check_derate.tcl`` on both modes, and on the SDCs without
        derates in ``tests/cases``, which it must refuse

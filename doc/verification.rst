@@ -410,7 +410,10 @@ Layout checks of the project
 ``make signoff`` runs these after the sign-off command, on the final
 database, netlist and GDS, and fails if one of them fails. ``make
 check-own-negative`` runs each on its bad input from ``tests/cases/checks``
-and fails unless each fails there for the fault planted in it.
+and fails unless each fails there for the fault planted in it. It also runs
+the route stage's open-net check on a copy of the build's ``7_route.odb``
+from which ``tests/gen/route_open_trunk.py`` has taken the longest Metal5
+segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
 
 .. list-table::
    :header-rows: 1

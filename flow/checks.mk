@@ -10,6 +10,7 @@ CHECK_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 # inputs, read as the flow leaves them (no check builds anything)
 CHECK_FLOORPLAN ?= $(CHECK_BUILD)/2_floorplan.odb
+CHECK_ROUTE ?= $(CHECK_BUILD)/7_route.odb
 CHECK_ROUTED ?= $(CHECK_BUILD)/6_final.odb
 CHECK_GDS ?= $(CHECK_BUILD)/6_final.gds
 CHECK_CORNERS ?= slow typ fast
@@ -33,8 +34,12 @@ CHECK_VIEW_SDC ?= $(CHECK_VIEWS)/$(CHECK_TOP)_MODE.sdc
 CHECK_RUN = timeout $(CHECK_TIMEOUT)
 CHECK_ODB_PYTHON = $(CHECK_RUN) $(CHECK_OPENROAD) -no_splash -threads $(CHECK_THREADS) -python -exit
 
-.PHONY: check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-abstract check-views-sdc \
+.PHONY: check-route-opens check-clock-slew check-trunks check-tm2 check-util-l check-four-state check-scan-flush check-abstract check-views-sdc \
   check-own-negative
+
+check-route-opens:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; $(CHECK_ODB_PYTHON) flow/route_opens.py $(CHECK_ROUTE) 2>&1 | tee $(CHECK_OUT)/route_opens.log
 
 # every corner and mode runs in a session of its own, and all of them run before the verdict
 check-clock-slew:
@@ -95,6 +100,9 @@ endef
 check-own-negative:
 	@mkdir -p $(CHECK_NEGATIVE)
 	CHECKS_DEF=$(CHECK_CASES)/checks_block_bad.def CHECKS_OUT=$(CHECK_NEGATIVE) $(CHECK_RUN) $(CHECK_OPENROAD) -no_init -no_splash -exit tests/gen/checks_def_to_odb.tcl > $(CHECK_NEGATIVE)/load.log 2>&1
+	$(CHECK_ODB_PYTHON) tests/gen/route_open_trunk.py $(CHECK_ROUTE) $(CHECK_NEGATIVE)/route_open_trunk.odb > $(CHECK_NEGATIVE)/route_open_trunk.log 2>&1 \
+	  || { tail -3 $(CHECK_NEGATIVE)/route_open_trunk.log; exit 1; }
+	$(call check_fails,route_opens,open clknet_5_3_0_clk_fec_regs: wire in,$(CHECK_OPENROAD) -no_splash -python -exit flow/route_opens.py $(CHECK_NEGATIVE)/route_open_trunk.odb)
 	$(call check_fails,clock_slew,clock pins over 0.600 ns,checks/clock_slew.tcl -db $(CHECK_NEGATIVE)/checks_block_bad.odb -spef $(CHECK_NEGATIVE)/checks_block_bad.spef -corner slow -sdc $(CHECK_CASES)/checks_block_func.sdc -mode func)
 	$(call check_fails,trunk_report,trunk nets break the trunk rules,$(CHECK_OPENROAD) -no_splash -python -exit checks/trunk_report.py $(CHECK_NEGATIVE)/checks_block_bad.odb $(CHECK_NEGATIVE)/trunk_report.txt --clock clk_fec)
 	$(call check_fails,utilization_l,outside 51% to 53%,$(CHECK_OPENROAD) -no_splash -python -exit checks/utilization_l.py $(CHECK_NEGATIVE)/checks_block_bad.odb)

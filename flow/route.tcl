@@ -25,3 +25,16 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 check_antennas -report_file $reports/${target}_antennas.txt
 
 save_stage $target
+
+# The router checks only the nets it routes, and has left a net it edited open while reporting no violations.
+# A database with an open net is kept under another name, so that make takes no 7_route.odb from this run.
+file delete $build/${target}_open.odb
+set check [list [info nameofexecutable] -no_splash -python -exit $::env(FLOW_DIR)/route_opens.py $build/$target.odb]
+set failed [catch {exec {*}$check 2>@1} report]
+puts $report
+if {$failed || ![regexp -line {^route_opens: PASS} $report]} {
+  file rename -force $build/$target.odb $build/${target}_open.odb
+  set verdict "the open-net check did not finish"
+  regexp -line {^route_opens: FAIL (.*)$} $report -> verdict
+  error "route: $verdict, database kept as ${target}_open.odb"
+}
