@@ -146,53 +146,82 @@ def near_pin(shape, boxes, reach):
 
 # routed wires of each trunk net
 reach = int(args.pin_reach * dbu)
+trunk_text = "/".join(trunk_layers)
+default_width = {}
 rows = []
 faults = []
+counts = {"rule": 0, "routed": 0, "width": 0, "layer": 0}
 for name in sorted(trunks):
     port, net, onward, clock_pins = trunks[name]
     rule = net.getNonDefaultRule()
     wire = net.getWire()
     lengths = defaultdict(float)
-    widths = {}
+    narrowest = {}
+    thin = defaultdict(float)
+    thin_width = {}
+    stray = defaultdict(float)
     problems = []
     if rule is None:
         problems.append("default rule")
+        counts["rule"] += 1
     if wire is None:
         problems.append("not routed")
+        counts["routed"] += 1
     else:
+        # dbWirePathItr does not return RECT shapes, so the router's minimum-area patches are not measured
         boxes = pin_boxes(net)
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
-        stray = 0.0
         while paths.getNextPath(path):
             step = odb.dbWirePathShape()
             while paths.getNextShape(step):
                 shape = step.shape
                 if shape.isVia():
                     continue
-                layer = shape.getTechLayer().getName()
+                layer = shape.getTechLayer()
+                layer_name = layer.getName()
+                if layer_name not in default_width:
+                    if layer.getWidth() <= 0:
+                        fail(f"{layer_name} has no default width")
+                    default_width[layer_name] = layer.getWidth()
                 width = min(shape.getDX(), shape.getDY())
                 length = max(shape.getDX(), shape.getDY()) / dbu
-                lengths[layer] += length
-                if layer in trunk_layers:
-                    widths[layer] = min(widths.get(layer, width), width)
-                elif not near_pin(shape, boxes, reach):
-                    stray += length
+                lengths[layer_name] += length
+                narrowest[layer_name] = min(narrowest.get(layer_name, width), width)
+                if near_pin(shape, boxes, reach):
+                    continue
+                if width < 2 * default_width[layer_name]:
+                    thin[layer_name] += length
+                    thin_width[layer_name] = min(thin_width.get(layer_name, width), width)
+                if layer_name not in trunk_layers:
+                    stray[layer_name] += length
+        if not lengths:
+            problems.append("not routed")
+            counts["routed"] += 1
+        if thin:
+            problems.append(", ".join(f"{layer} {thin_width[layer] / dbu:.2f} um wide for {thin[layer]:.1f} um" for layer in sorted(thin)))
+            counts["width"] += 1
         if stray:
-            problems.append(f"{stray:.1f} um off {'/'.join(trunk_layers)} away from pins")
-        for layer, width in widths.items():
-            default = block.getTech().findLayer(layer).getWidth()
-            if width < 2 * default:
-                problems.append(f"{layer} width {width / dbu:.2f} um below {2 * default / dbu:.2f}")
-    layers = " ".join(f"{layer}:{lengths[layer]:.1f}" for layer in sorted(lengths))
-    width_text = " ".join(f"{layer}:{widths[layer] / dbu:.2f}" for layer in sorted(widths))
-    rows.append((name, port, str(onward), str(clock_pins), rule.getName() if rule else "default", layers, width_text, ", ".join(problems) or "ok"))
+            problems.append(f"{sum(stray.values()):.1f} um off {trunk_text} away from pins")
+            counts["layer"] += 1
+
+    if wire is None or not lengths:
+        routed_text, width_result, layer_result = "not routed", "-", "-"
+    else:
+        routed_text = " ".join(f"{layer}:{lengths[layer]:.1f}" for layer in sorted(lengths))
+        width_result = "fail " + " ".join(f"{layer}:{thin_width[layer] / dbu:.2f}/{thin[layer]:.1f}" for layer in sorted(thin)) if thin else "ok"
+        layer_result = "fail " + " ".join(f"{layer}:{stray[layer]:.1f}" for layer in sorted(stray)) if stray else "ok"
+    narrowest_text = " ".join(f"{layer}:{narrowest[layer] / dbu:.2f}" for layer in sorted(narrowest))
+    rule_text = rule.getName() if rule else "default"
+    rows.append((name, port, str(onward), str(clock_pins), rule_text, routed_text, narrowest_text, width_result, layer_result))
     if problems:
         faults.append(f"{name}: {', '.join(problems)}")
 
+summary = [f"{result}: {count} of {len(rows)} fail" for result, count in counts.items()]
+
 # table
-header = ("net", "clock", "tree loads", "clock pins", "rule", "routed um by layer", "narrowest um", "result")
+header = ("net", "clock", "tree loads", "clock pins", "rule", "routed um by layer", "narrowest um by layer", "width", "layer")
 columns = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
 lines = [f"Clock trunk nets of {block.getName()} from {args.odb}", ""]
 lines.append("  ".join(text.ljust(width) for text, width in zip(header, columns)).rstrip())
@@ -200,15 +229,29 @@ lines.append("  ".join("-" * width for width in columns))
 for row in rows:
     lines.append("  ".join(text.ljust(width) for text, width in zip(row, columns)).rstrip())
 lines.append("")
+lines += summary
+lines.append("")
 lines.append(f"{len(rows)} trunk nets, {len(faults)} failing. A trunk must run on {' and '.join(trunk_layers)} at twice the layer's default width under a non-default rule.")
-lines.append(f"Wiring on other layers is allowed only within {args.pin_reach:g} um of a pin of the net. Leaf nets, which drive only register and macro clock pins, are not listed.")
+lines.append(f"Outside a window of {args.pin_reach:g} um around each pin of the net, every wire must be at least twice its layer's default width (width) and on {' or '.join(trunk_layers)} (layer).")
+lines.append("The width column gives the narrowest width and the length of the thin wire outside the windows by layer, the layer column the length of wire on other layers. Leaf nets, which drive only register and macro clock pins, are not listed.")
 Path(args.report).parent.mkdir(parents=True, exist_ok=True)
 Path(args.report).write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
 print(f"trunk_report: report {args.report}")
 
+for fault in faults[:20]:
+    print(f"trunk_report: {fault}")
+for line in summary:
+    print(f"trunk_report: {line}")
+failures = {
+    "rule": f"rule: {counts['rule']} nets on the default rule",
+    "routed": f"routed: {counts['routed']} nets not routed",
+    "width": f"width: {counts['width']} nets have wire below double width outside the pin windows",
+    "layer": f"layer: {counts['layer']} nets have wire off {trunk_text} outside the pin windows",
+}
+for result, text in failures.items():
+    if counts[result]:
+        print(f"trunk_report: FAIL {text}")
 if faults:
-    for fault in faults[:20]:
-        print(f"trunk_report: {fault}")
     fail(f"{len(faults)} of {len(rows)} trunk nets break the trunk rules")
 print(f"trunk_report: PASS {len(rows)} trunk nets")

@@ -427,10 +427,13 @@ and fails unless each fails there for the fault planted in it.
      - pass, worst 0.275 ns at the slow corner
    * - ``check-trunks``
      - ``checks/trunk_report.py``
-     - layer and width of every trunk net, none on the default rule, no
-       wire off Metal4 and Metal5 more than 1.68 um from a pin of the net
-       (the pin-access window derived in the implementation document)
-     - fail, 46 of 967 nets off Metal4 and Metal5 (worst 42.4 um)
+     - rule, routed length and narrowest width of every trunk net on every
+       layer, with two results outside a pin-access window of 1.68 um around
+       each pin of the net (derived in the implementation document): width
+       fails on wire below twice its layer's default width, and layer on
+       wire off Metal4 and Metal5
+     - fail, width 488 and layer 488 of 967 nets, 46 of them with wire more
+       than 10 um from a pin (worst run 42.4 um)
    * - ``check-tm2``
      - ``checks/tm2_spacing.py``
      - the block's own TopMetal2 use and the kit's TM2.bR spacing in the GDS

@@ -92,11 +92,14 @@ define check_fails
 	@echo "check-own-negative: $(1) fails as it must: $$(grep -m1 -e "$(2)" $(CHECK_NEGATIVE)/$(1).log)"
 endef
 
+# the trunk counts take the two nets of the bad case on the default rule and one planted net each
 check-own-negative:
 	@mkdir -p $(CHECK_NEGATIVE)
 	CHECKS_DEF=$(CHECK_CASES)/checks_block_bad.def CHECKS_OUT=$(CHECK_NEGATIVE) $(CHECK_RUN) $(CHECK_OPENROAD) -no_init -no_splash -exit tests/gen/checks_def_to_odb.tcl > $(CHECK_NEGATIVE)/load.log 2>&1
 	$(call check_fails,clock_slew,clock pins over 0.600 ns,checks/clock_slew.tcl -db $(CHECK_NEGATIVE)/checks_block_bad.odb -spef $(CHECK_NEGATIVE)/checks_block_bad.spef -corner slow -sdc $(CHECK_CASES)/checks_block_func.sdc -mode func)
 	$(call check_fails,trunk_report,trunk nets break the trunk rules,$(CHECK_OPENROAD) -no_splash -python -exit checks/trunk_report.py $(CHECK_NEGATIVE)/checks_block_bad.odb $(CHECK_NEGATIVE)/trunk_report.txt --clock clk_fec)
+	$(call check_fails,trunk_width,FAIL width: 4 nets have wire below double width,$(CHECK_OPENROAD) -no_splash -python -exit checks/trunk_report.py $(CHECK_NEGATIVE)/checks_block_bad.odb $(CHECK_NEGATIVE)/trunk_report.txt --clock clk_fec)
+	$(call check_fails,trunk_layer,FAIL layer: 4 nets have wire off Metal4/Metal5,$(CHECK_OPENROAD) -no_splash -python -exit checks/trunk_report.py $(CHECK_NEGATIVE)/checks_block_bad.odb $(CHECK_NEGATIVE)/trunk_report.txt --clock clk_fec)
 	$(call check_fails,utilization_l,outside 51% to 53%,$(CHECK_OPENROAD) -no_splash -python -exit checks/utilization_l.py $(CHECK_NEGATIVE)/checks_block_bad.odb)
 	$(call check_fails,tm2_spacing,FAIL TM2.bR,$(CHECK_PYTHON_KLAYOUT) checks/tm2_spacing.py $(CHECK_CASES)/tm2_close_lines.txt --allow-tm2)
 	$(call check_fails,tm2_own_use,TopMetal2 belongs to the chip,$(CHECK_PYTHON_KLAYOUT) checks/tm2_spacing.py $(CHECK_CASES)/tm2_close_lines.txt)

@@ -1,6 +1,9 @@
 # run: CHECKS_LAYOUT_VARIANT=good|bad CHECKS_LAYOUT_OUT=FOLDER openroad -no_init -exit tests/gen/checks_layout.tcl
 # The bad variant clocks every register, the gate and the SRAM from one sg13g2_buf_1 with no
 # non-default rule, and sits at 30% over the L. tests/cases/checks/checks_block_bad.def is its DEF.
+# Its clock also runs through a chain of three trunk nets on the double-width rule to one more
+# register. Their wires are drawn after routing with a 24 um run each: Metal3 at default width,
+# Metal3 at double width and Metal4 at default width.
 
 set variant $::env(CHECKS_LAYOUT_VARIANT)
 set out $::env(CHECKS_LAYOUT_OUT)
@@ -112,6 +115,32 @@ if {$variant eq "good"} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 } else {
   set_routing_layers -signal Metal2-Metal5
+
+  # trunk chain on free sites of one row, so that nothing else moves
+  set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+  set row_y [ord::microns_to_dbu 272.16]
+  set x [ord::microns_to_dbu 52.8]
+  set previous clock_root
+  foreach name {trunk_m3_default trunk_m3_double trunk_m4_default trunk_end} {
+    set inst [odb::dbInst_create $block $buffer u_$name]
+    $inst setOrient R0
+    $inst setOrigin $x $row_y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$block findNet $previous]
+    [$inst findITerm X] connect $net
+    set previous $name
+    set x [expr {$x + [ord::microns_to_dbu 24]}]
+  }
+  set register [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbp_1] u_trunk_reg]
+  $register setOrient R0
+  $register setOrigin $x $row_y
+  $register setPlacementStatus PLACED
+  [$register findITerm CLK] connect [$block findNet trunk_end]
+  [$register findITerm D] connect [$block findNet low]
+  [$register findITerm RESET_B] connect [$block findNet fec_rst_n]
+  check_placement
 }
 
 # routing
@@ -122,9 +151,51 @@ detailed_route -droute_end_iter 20
 # the bad variant is kept as a DEF, so its data nets lose their wires to keep the file small
 if {$variant eq "bad"} {
   foreach net [$block getNets] {
-    if {[$net getName] ni {clk_fec clock_root gated} && [$net getWire] ne "NULL"} {
+    if {[$net getName] ni {clk_fec clock_root gated trunk_end} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+
+  # trunk chain wires, from the X pin along the row to the A pin of the next buffer
+  create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+  set rule [$block findNonDefaultRule clock_trunk]
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  foreach {name layer_name width} {trunk_m3_default Metal3 default trunk_m3_double Metal3 double trunk_m4_default Metal4 default} {
+    set net [$block findNet $name]
+    $net setNonDefaultRule $rule
+    foreach iterm [$net getITerms] {
+      set pin([$iterm getIoType]) $iterm
+    }
+    set driver [$pin(OUTPUT) getBBox]
+    set load [$pin(INPUT) getBBox]
+    set y [$load yCenter]
+    set layer [$tech findLayer $layer_name]
+    set vias [lrange {Via3_XY Via2_XY Via1_XY} [expr {$layer_name eq "Metal3"}] end]
+
+    # a path without a layer rule is drawn at the layer's default width
+    $encoder begin [odb::dbWire_create $net]
+    if {$width eq "double"} {
+      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+    } else {
+      $encoder newPath $layer ROUTED
+    }
+    set start [$encoder addPoint [$driver xCenter] $y]
+    $encoder addPoint [$load xCenter] $y
+    foreach via $vias {
+      $encoder addTechVia [$tech findVia $via]
+    }
+    $encoder addITerm $pin(INPUT)
+    if {$width eq "double"} {
+      $encoder newPath $start ROUTED [$rule getLayerRule $layer]
+    } else {
+      $encoder newPath $start ROUTED
+    }
+    foreach via $vias {
+      $encoder addTechVia [$tech findVia $via]
+    }
+    $encoder addITerm $pin(OUTPUT)
+    $encoder end
   }
 }
 write_db $out/routed.odb
