@@ -417,9 +417,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# trunks on Metal4 and Metal5 under the double rule, leaves on the default one
-create_ndr -name $clock_trunk_rule -width [concat {*}[lmap layer $clock_trunk_layers { list $layer *2 }]] \
-  -spacing [concat {*}[lmap layer $clock_trunk_layers { list $layer *2 }]]
+# trunks under the double rule, leaves on the default one
+create_ndr -name $clock_trunk_rule -width [concat {*}[lmap layer $clock_trunk_rule_layers { list $layer *2 }]] \
+  -spacing [concat {*}[lmap layer $clock_trunk_rule_layers { list $layer *2 }]]
 set trunks 0
 set leaves 0
 foreach entry [clock_tree_nets] {

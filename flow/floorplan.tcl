@@ -40,12 +40,25 @@ set notch_x [expr {round((1.0 - $notch_width_share) * $width / $outline_grid_x) 
 set notch_y [expr {round((1.0 - $notch_height_share) * $height / $outline_grid_y) * $outline_grid_y}]
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
+# The core edge under the notch goes down onto a row boundary. initialize_floorplan rounds it up to the next
+# row, whose top rail then sits 0.2 um from the notch obstruction, where pdngen draws no rail and the TopMetal1
+# straps do not reach. The cells of that row then hang on their own abutted rails.
+foreach lib [[ord::get_db] getLibs] {
+  set core_site [$lib findSite $site]
+  if {$core_site ne "NULL"} {
+    break
+  }
+}
+set row_height [expr {double([$core_site getHeight]) / $dbu}]
+set core_notch_rows [expr {int(floor(($notch_y - 2 * $core_margin_y) / $row_height + 1e-6))}]
+set core_notch_y [expr {round(($core_margin_y + $core_notch_rows * $row_height) * $dbu) / double($dbu)}]
+
 # l-shaped die and core, the notch cut out of the north-east corner
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core [list $core_margin_x $core_margin_y \
   [expr {$width - $core_margin_x}] $core_margin_y \
-  [expr {$width - $core_margin_x}] [expr {$notch_y - $core_margin_y}] \
-  [expr {$notch_x - $core_margin_x}] [expr {$notch_y - $core_margin_y}] \
+  [expr {$width - $core_margin_x}] $core_notch_y \
+  [expr {$notch_x - $core_margin_x}] $core_notch_y \
   [expr {$notch_x - $core_margin_x}] [expr {$height - $core_margin_y}] \
   $core_margin_x [expr {$height - $core_margin_y}]]
 initialize_floorplan -site $site -die_area $die -core_area $core

@@ -133,6 +133,8 @@ set sram_tap_penalty 0.02
 set sram_tap_tolerance 0.08
 set clock_trunk_rule clock_trunk
 set clock_trunk_layers {Metal4 Metal5}
+# Width and spacing are doubled on every layer that a trunk wire can take, so that only pin stubs stay at the default width.
+set clock_trunk_rule_layers {Metal2 Metal3 Metal4 Metal5}
 
 # timing repair after the tree, slow corner for setup and both corners for hold
 set timing_dont_use {sg13g2_buf_1}
