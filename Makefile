@@ -132,21 +132,12 @@ $(STAMPS)/7_1_groute: FORCE | $(BUILD)/6_cts.odb
 $(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
 	$(OPENROAD_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
 
-# clock trunks, routed alone in rounds
-$(STAMPS)/7_2_trunks: FORCE | $(BUILD)/7_1_groute.odb
-	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route_trunks.py flow/trunk_hold.py flow/kit.tcl $(FLOW_COMMON),)
-
-$(BUILD)/7_2_trunks.odb: $(STAMPS)/7_2_trunks
-	$(RUN) $(OPENROAD) -no_splash -python -exit flow/route_trunks.py 2>&1 | tee $(LOGS)/7_2_trunks.log
-	@test -f $@
-
-# detailed route of every other net, the trunks held
-$(STAMPS)/7_route: FORCE | $(BUILD)/7_2_trunks.odb
-	$(call hash_inputs,$@,$(BUILD)/7_2_trunks.odb flow/route.py flow/trunk_hold.py flow/route_opens.py flow/kit.tcl $(FLOW_COMMON),)
+# detailed route
+$(STAMPS)/7_route: FORCE | $(BUILD)/7_1_groute.odb
+	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/route_opens.py flow/kit.tcl $(FLOW_COMMON),)
 
 $(BUILD)/7_route.odb: $(STAMPS)/7_route
-	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/route.py 2>&1 | tee $(LOGS)/7_route.log
-	@test -f $@
+	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
 # fill, final database, netlist, parasitics at each corner, GDS
 $(STAMPS)/8_final: FORCE | $(BUILD)/7_route.odb
