@@ -89,13 +89,12 @@ exactly 52%. The figures from the synthesis of 25 December 2026 (build folder
 
 The die and the core are both L polygons, so rows exist only in the L. The
 core is inset by 4.8 um in x and 3.78 um (one row) in y. Under the notch the
-core edge (y 1361.22 um) is off the row grid, and ``initialize_floorplan``
-rounds it up to an extra row whose top VSS rail lies 0.2 um from the notch,
-where the grid places neither rail nor via. That row is the VSS hot spot of
-the static drop (runs/009-ir-asymmetry.rst). Moving the edge down to the row
-boundary at 1360.80 um removes it. The fix was built through routing in run
-011 but is not in the flow, because that run did not reach a clean layout
-and the released database is run 008's. The notch
+core edge is moved down onto the row boundary at y 1360.80 um. One row inset
+from the notch it would lie at 1361.22 um, off the row grid, and
+``initialize_floorplan`` would round it up to an extra row whose top VSS rail
+lies 0.2 um from the notch, where the grid places neither rail nor via. That
+row was the VSS hot spot of run 008 (1.03%, runs/009-ir-asymmetry.rst), and
+without it the VSS drop is 0.070% in run 014. The notch
 also gets a hard placement blockage and a routing obstruction on every routing
 layer, so that no cell, wire or strap of this block lands there. Tracks on Metal1 to
 Metal5 have a pitch of 0.48 um in x and 0.42 um in y, on the grid of the cells.
@@ -442,35 +441,39 @@ Trunk rule
 ~~~~~~~~~~
 
 Trunk nets carry the non-default rule ``clock_trunk``, twice the default
-width and spacing on Metal4 and Metal5, and global routing takes their layers
+width and spacing on Metal2 to Metal5, and global routing takes their layers
 from the clock range of ``set_routing_layers``, Metal4 to Metal5. Global
 routing applies that range to trunk nets only, so leaves keep the default
-rule and every signal layer. The builder's own rule is turned off
-(``-apply_ndr none``), and the rule is assigned only after timing repair. The
-``clk_fec`` port is on the west edge between the bank rows, and the tree's
-buffers stand in rows, so its trunk runs in the logic band and the pockets,
-and Metal5 over the SRAMs stays with the grid.
+rule and every signal layer. The rule covers the lower layers as well so
+that a trunk wire that the detailed router takes below Metal4 is still drawn
+at double width, and only the pin-access stubs stay at the default width. The
+builder's own rule is turned off (``-apply_ndr none``), and the rule is
+assigned only after timing repair. The ``clk_fec`` port is on the west edge
+between the bank rows, and the tree's buffers stand in rows, so its trunk
+runs in the logic band and the pockets, and Metal5 over the SRAMs stays with
+the grid.
 
 The detailed router treats the guides as a preference, and a stack of four
-vias costs it more than a short run on Metal3 outside them. In run 008, 46
-of 967 trunk nets ran 5 to 42 um on Metal2 or Metal3 between neighbouring
-tree cells, though their guides lay on Metal5, and 488 had such wire more
-than 1.68 um from a pin of the net. The trunk report allows other layers only
-within that window, which holds what pin access needs: a stacked via from
-the Metal1 pin with Metal2 and Metal3 pads at the minimum area of 0.144 um2
-(0.72 um of a 0.2 um wire), and a Metal3 jog of up to two Metal4 pitches
-(0.96 um) to a track that takes a double-width wire at double spacing. The
-report fails on this layout, and the item is open.
+vias costs it more than a short run on Metal3 outside them, mostly between
+neighbouring tree cells 5 to 45 um apart. The trunk report allows other
+layers only within 1.68 um of a pin of the net, which holds what pin access
+needs: a stacked via from the Metal1 pin with Metal2 and Metal3 pads at the
+minimum area of 0.144 um2 (0.72 um of a 0.2 um wire), and a Metal3 jog of up
+to two Metal4 pitches (0.96 um) to a track that takes a double-width wire at
+double spacing. Release 1.1's layout fails it (runs/014-release-1.1.rst), and
+the item is open.
 
-Three remedies were tried (runs/010-trunk-routing.rst and
-runs/011-closure.rst). Rerouting the failing nets on the routed database
-made 181 fail. Routing the trunks first and alone, with Metal2 and Metal3
-obstructed outside their windows, left 197 of 981 outside the window and 5
-more than 10 um from a pin, but the second detailed route, which was to keep
-them by removing their guides, edited some of them anyway without checking
-them, and left trunks open. Routing them in rounds of nets whose windows
-stay apart stopped with open nets in the third round. The flow therefore
-routes the trunks with the other nets, as in run 008.
+Five remedies for the layer were tried (runs/010-trunk-routing.rst,
+runs/011-closure.rst and runs/013-trunk-rule-and-rounds.rst). Rerouting the
+failing nets on the routed database made more of them fail. Routing the
+trunks first and alone with Metal2 and Metal3 closed outside their windows
+left about 200 outside, and the second route, which kept them only by their
+missing guides, edited some of them without checking them and left trunks
+open. Holding the finished trunks as obstructions with their wires detached
+stops that, and routing the trunks in rounds whose windows do not touch
+brings the count to 52. But the last rounds and the route of the other nets
+around held trunks did not finish without violations. The flow therefore
+routes the trunks with the other nets under the wider rule.
 
 Timing repair
 ~~~~~~~~~~~~~
@@ -511,8 +514,8 @@ database is then renamed ``7_route_open.odb`` for inspection, so make finds no
 ``7_route.odb`` and routes again on the next call. The check is needed because
 the detailed router checks only the nets it routes. In run 011 a second
 detailed route edited trunks that it was not routing, left a Metal5 branch of
-``clknet_5_3_0_clk_fec_regs`` open and reported no error. On run 008's
-database the check takes 4 s and passes on all 52012 nets.
+``clknet_5_3_0_clk_fec_regs`` open and reported no error. In run 014 the check took 3.5 s and passed on
+all 52260 nets.
 
 The first routed layout had 137 pins over the 1.2 ns slew limit at the slow
 corner, on long nets from weak flops. One of them, 830 um from a read-data

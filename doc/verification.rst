@@ -421,13 +421,13 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
    * - target
      - script
      - measures
-     - run 008
+     - run 014
    * - ``check-clock-slew``
      - ``checks/clock_slew.tcl``
      - slew at every pin of the clock trees (buffers, gates, macro and
        register clock pins) at each corner and mode, in a session each,
        against 0.6 ns
-     - pass, worst 0.275 ns at the slow corner
+     - pass, worst 0.240 ns at the slow corner
    * - ``check-trunks``
      - ``checks/trunk_report.py``
      - rule, routed length and narrowest width of every trunk net on every
@@ -435,8 +435,8 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
        each pin of the net (derived in the implementation document): width
        fails on wire below twice its layer's default width, and layer on
        wire off Metal4 and Metal5
-     - fail, width 488 and layer 488 of 967 nets, 46 of them with wire more
-       than 10 um from a pin (worst run 42.4 um)
+     - fail, width 88 and layer 507 of 981 nets, 46 of them with wire more
+       than 10 um from a pin (worst 35.9 um)
    * - ``check-tm2``
      - ``checks/tm2_spacing.py``
      - the block's own TopMetal2 use and the kit's TM2.bR spacing in the GDS
@@ -469,12 +469,12 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
      - the abstract LEF: size, the L as two ``OVERLAP`` rectangles, nothing
        in the notch, the layers covered, and each pin's edge, layer and size
        against the settings
-     - pass, on the abstract written from run 008's database
+     - pass
    * - ``check-views-sdc``
      - ``checks/sdc_standalone.tcl``
      - each shipped SDC sources nothing, names no absolute path or variable,
        and reads back in ``sta`` on the final netlist without a warning
-     - pass, both modes of run 008's database
+     - pass, both modes
 
 The scan flush runs the kit's cell models with a 0.1 ns delay on each flop
 output. Without it, a zero-delay run lost a bit wherever a flop was clocked

@@ -10,3 +10,7 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 011-closure,2026-12-25,20594aa,7_1_groute,clk_fec,1.173,0.000,0.050,0,n/a,n/a,n/a,notch rows on the row grid; stages to global routing built from a846025 with the same inputs
 011-closure,2026-12-25,20594aa,6_final,clk_fec,0.804,0.000,-0.078,0,0,n/a,n/a,trunk pass then second route; flow report on extracted parasitics; 14 fast hold misses; seven trunks open (found by the ECO's router); no sign-off; flow reverted
 012-release,2026-12-26,53603cb,6_final,clk_fec,0.488,0.000,0.011,0,0,1160819,n/a,sign-off of run 008's database (no stage rebuilt); SIGNOFF PASS from the command; own checks pass but the trunk report (488 of 967 outside the 1.68 um window)
+013-trunk-rule-and-rounds,2026-12-26,eb1b7d8,7_route,clk_fec,n/a,n/a,n/a,0,n/a,n/a,n/a,trial A on run 008's global route: detailed router alone with the trunk rule on Metal2 to Metal5; 0 violations; trunk width 81 and layer 479 of 967
+013-trunk-rule-and-rounds,2026-12-26,7eb5a52,7_2_trunks,clk_fec,n/a,n/a,n/a,0,n/a,n/a,n/a,trial C: trunks alone in rounds with earlier rounds held; rounds 0 to 4 of 7; round 5 stopped at 24 violations after 30 min; trunk width 32 and layer 52 of 967 with 4 unrouted; no timing
+014-release-1.1,2026-12-26,46f3fd0,7_1_groute,clk_fec,1.172,0.000,0.050,0,n/a,n/a,n/a,after slew and timing repair on global-route parasitics; hold at the fast corner; notch rows on the row grid; trunk rule on Metal2 to Metal5
+014-release-1.1,2026-12-26,46f3fd0,6_final,clk_fec,0.734,0.000,0.010,0,0,1165418,0.519,make signoff from an empty build folder; SIGNOFF PASS from the command; own checks pass but the trunk report (layer 507 and width 88 of 981)

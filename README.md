@@ -12,22 +12,29 @@ RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
 
 ![routed layout](runs/baguala_fec_final.png)
 
-Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 008's
+Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 014's
 GDS, the released layout, drawn by `flow/final_image.py`. The grey boxes are
 the SRAMs.
 
-This is **release 1.0**. Its figures come from run 012, made at commit
-53603cb: the sign-off of the database that run 008 built (the frozen RTL of
-commit 26f4175 and the frozen outline), which `make` rebuilds from this
-checkout stage for stage.
+This is **release 1.1**. Its figures come from run 014, made at commit
+46f3fd0 at 4 threads in a build folder that started empty, with the frozen
+RTL of commit 26f4175 and the frozen outline. The stages up to global routing
+ran first, from a working tree whose stage inputs hash equal to that
+commit's, and `make views` and `make signoff` then built the rest in a clean
+clone of the commit. Since release 1.0 the
+trunk rule doubles width and spacing on Metal2 to Metal5, the core edge under
+the notch sits on a row boundary (the VSS fix of run 009), the route stage
+fails on an open net, and the trunk report gives width and layer as two
+results.
 
 The block is **not signed off**. The sign-off command gives SIGNOFF PASS on
-it (29 checks passed; lock is checked in the project's own tree), and every check of the project's own passes except the trunk report.
-488 of 967 clock trunk nets carry Metal2 or Metal3 wire more than 1.68 um
-(the pin-access window derived from the kit) from a pin of the net, 46 of
-them more than 10 um, although every trunk is on the double-width rule.
-Three remedies were tried and missed (runs 008, 010 and 011), and the item
-stands in `signoff/pending`.
+it (29 checks passed; lock is checked in the project's own tree), and every
+check of the project's own passes except the trunk report. Of 981 clock
+trunk nets, all on the double-width rule, 507 carry Metal2 or Metal3 wire
+more than 1.68 um (the pin-access window derived from the kit) from a pin of
+the net, 46 of them more than 10 um, and 88 have default-width pin-access
+pieces outside that window. Five remedies for the layer were tried and
+missed (runs 010, 011 and 013), and the item stands in `signoff/pending`.
 
 ## Targets
 
@@ -36,17 +43,17 @@ Figures name the run that made them (records in `runs/`, table in
 testbench's `workload` run in sign-off's bench check. The block has one
 level, so its flat timing is the level's own.
 
-| target | specification | measured (run 012, sign-off of run 008's database on extracted parasitics) | status |
+| target | specification | measured (run 014, release 1.1, on extracted parasitics) | status |
 |---|---|---|---|
-| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.488 ns, both modes | met |
-| hold | 50 ps uncertainty, fast corner too | +0.056 ns slow, +0.011 ns fast | met |
+| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.734 ns in `func`, +20.602 ns in `shift` | met |
+| hold | 50 ps uncertainty, fast corner too | +0.067 ns slow, +0.010 ns fast | met |
 | decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench) | met in simulation |
 | size | about 32,000 instances | 32,027 cells at synthesis, `ACS_UNITS` = 16 | met |
 | utilization over the L | 52% at the floorplan | 51.91% | met |
 | max transition, data | 1.2 ns | no pin over at any corner | met |
-| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.275 ns worst tree pin at slow (own check); no register clock pin over 150 ps | met |
-| clock trunks | Metal4/Metal5, double width, none on default rules | all 967 on the double-width rule; 488 with Metal2/Metal3 more than 1.68 um from a pin, 46 more than 10 um (up to 42 um) | open |
-| static IR drop | 3% per rail | 1.03% VSS, 0.11% VDD; the VSS hot spot is an unfed row edge under the notch, fix known and not in this database (run 009) | met |
+| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.240 ns worst tree pin at slow (own check); no register clock pin over 150 ps | met |
+| clock trunks | Metal4/Metal5, double width, none on default rules | all 981 on the double-width rule; layer: 507 with Metal2/Metal3 more than 1.68 um from a pin, 46 more than 10 um (up to 36 um); width: 88 with default-width pin-access pieces outside the window | open |
+| static IR drop | 3% per rail | 0.070% VSS, 0.109% VDD | met |
 | port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check | met |
 | DRC, LVS | kit's deck, no waiver | both pass | met |
 | TopMetal2 | left to the chip | no shape (own check) | met |
@@ -108,10 +115,9 @@ figures from it.
 ## Open items
 
 The checks that CI runs all pass. What is open stands in `signoff/pending`
-with its figure: the trunk report. Its causes and the three remedies that
-missed are in `runs/010-trunk-routing.rst` and `runs/011-closure.rst`. The
-fix of the notch row's VSS rail (`runs/009-ir-asymmetry.rst`) is known and
-not in the flow, because no full run carries it yet. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Known
-weaknesses of the design are listed in the specification, and the open
-points of verification in `doc/verification.rst`.
+with its figure: the trunk report. Its cause and the remedies that missed are
+in `runs/010-trunk-routing.rst`, `runs/011-closure.rst` and
+`runs/013-trunk-rule-and-rounds.rst`. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. Known weaknesses of the
+design are listed in the specification, and the open points of verification
+in `doc/verification.rst`.
