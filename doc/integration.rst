@@ -9,14 +9,14 @@ asynchronous clocks, three active-low resets and ten scan chains. The ports
 and their behaviour are given in :doc:`interface`, and the floorplan with its
 derivation in :doc:`implementation`.
 
-The figures below are those of run 008 (commit 91fe36a). Each table is one
-output of ``make records`` or of the sign-off report, named in its caption,
-so that it can be renewed from the next run.
+The figures below are those of run 014 (commit 46f3fd0), release 1.1. Each
+table is one output of ``make records`` or of the sign-off report, named in
+its caption, so that it can be renewed from the next run.
 
 Outline
 -------
 
-.. list-table:: Outline, run 008
+.. list-table:: Outline, run 014
    :header-rows: 1
 
    * - item
@@ -31,7 +31,8 @@ Outline
    * - area of the L
      - 7.111 mm2
    * - core inset from the outline
-     - 4.8 um in x, 3.78 um in y
+     - 4.8 um in x, and in y 3.78 um at the south edge, 5.88 um at the north
+       edge and 4.2 um under the notch
 
 The notch belongs to the chip on every layer. The block has no shape there,
 and its abstract gives the L as OVERLAP shapes, so that a placer sees the
@@ -51,7 +52,7 @@ Buses run in index order from the first position. Pins are 9.6 um apart on
 the south edges and 9.24 to 9.66 um on the west edges, on the track grid.
 ``records/pins.txt`` lists every pin.
 
-.. list-table:: Signal pins, ``records/pins.txt``, run 008
+.. list-table:: Signal pins, ``records/pins.txt``, run 014
    :header-rows: 1
 
    * - edge
@@ -195,7 +196,7 @@ The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, which run
 north-south over the whole L. The chip connects to them with TopMetal2
 stripes and TopVia2.
 
-.. list-table:: Supply pins, ``records/pins.txt``, run 008
+.. list-table:: Supply pins, ``records/pins.txt``, run 014
    :header-rows: 1
 
    * - net
@@ -267,18 +268,23 @@ The block's share is its static drop at the power below, with the supply held
 ideal at its 46 pin straps of each net. The chip keeps the rest for its own
 grid.
 
-.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 008
+.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 014
    :header-rows: 1
 
    * - rail
      - block
      - left to the chip
    * - ``VDD``
-     - 0.11% (1.35 mV)
+     - 0.109% (1.31 mV)
      - 2.89% (34.7 mV)
    * - ``VSS``
-     - 1.03% (12.40 mV)
-     - 1.97% (23.6 mV)
+     - 0.070% (0.838 mV)
+     - 2.93% (35.2 mV)
+
+Both rails have their largest drop at the same clock buffer in the east leg
+(``clkbuf_leaf_329_clk_fec_regs``). The east leg's core ends on a row
+boundary 4.2 um below the notch, so the straps reach the rails of its top
+row as well.
 
 Clocks
 ------
@@ -289,7 +295,7 @@ SDC. Skew is the spread of the insertion delay over the register clock pins
 of a clock. Every SRAM clock pin is tapped ahead of its interface registers
 on purpose, so it is given apart and is not part of the skew.
 
-.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 008
+.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 014
    :header-rows: 1
 
    * - clock
@@ -299,51 +305,51 @@ on purpose, so it is given apart and is not part of the skew.
      - SRAM clock pins (min, mean, max)
    * - ``clk_fec``
      - slow
-     - 2.207, 2.636, 2.931
-     - 0.725
-     - 1.713, 1.936, 2.078
+     - 2.187, 2.447, 2.864
+     - 0.677
+     - 1.411, 1.669, 1.866
    * - ``clk_fec``
      - typ
-     - 1.448, 1.710, 1.900
-     - 0.452
-     - 1.135, 1.259, 1.352
+     - 1.434, 1.589, 1.857
+     - 0.423
+     - 0.923, 1.088, 1.197
    * - ``clk_fec``
      - fast
-     - 1.010, 1.194, 1.327
-     - 0.317
-     - 0.809, 0.885, 0.950
+     - 1.001, 1.107, 1.292
+     - 0.291
+     - 0.649, 0.764, 0.829
    * - ``clk_demod``
      - slow
-     - 1.160, 1.232, 1.349
-     - 0.189
+     - 1.156, 1.225, 1.331
+     - 0.175
      -
    * - ``clk_demod``
      - typ
-     - 0.744, 0.791, 0.864
-     - 0.120
+     - 0.739, 0.786, 0.857
+     - 0.118
      -
    * - ``clk_demod``
      - fast
-     - 0.503, 0.535, 0.584
-     - 0.081
+     - 0.497, 0.532, 0.582
+     - 0.085
      -
    * - ``ring_clk``
      - slow
-     - 1.537, 1.595, 1.730
-     - 0.192
+     - 1.502, 1.561, 1.701
+     - 0.199
      -
    * - ``ring_clk``
      - typ
-     - 0.985, 1.032, 1.127
-     - 0.142
+     - 0.963, 1.010, 1.108
+     - 0.144
      -
    * - ``ring_clk``
      - fast
-     - 0.678, 0.714, 0.780
-     - 0.102
+     - 0.662, 0.697, 0.766
+     - 0.104
      -
 
-.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 008
+.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 014
    :header-rows: 1
 
    * - clock
@@ -358,34 +364,34 @@ on purpose, so it is given apart and is not part of the skew.
    * - ``clk_fec``
      - 7,839
      - 12
-     - 10 to 19
-     - 2,271
+     - 8 to 18
+     - 2,288
      - 144
-     - 801
-     - 1,615
-     - 139.6, 129.7, 120.0 fF
+     - 812
+     - 1,621
+     - 137.3, 127.6, 118.2 fF
    * - ``clk_demod``
      - 758
      - 0
      - 6 to 9
-     - 271
+     - 266
      - 17
-     - 98
-     - 191
-     - 122.2, 116.9, 112.1 fF
+     - 95
+     - 189
+     - 126.3, 120.6, 115.3 fF
    * - ``ring_clk``
      - 521
      - 0
      - 8 to 10
-     - 185
+     - 195
      - 2
-     - 68
-     - 120
-     - 156.0, 144.4, 132.9 fF
+     - 74
+     - 124
+     - 137.1, 127.5, 118.0 fF
 
 Levels count the buffers and clock gates from the port to a clock pin. A
 trunk net drives further tree cells and a leaf net only register and SRAM
-clock pins. The trees also hold 291, 88 and 52 dummy loads of the tree
+clock pins. The trees also hold 279, 88 and 52 dummy loads of the tree
 builder, which are not counted as buffers. The port load is the pin and
 wire capacitance that the chip's clock driver sees.
 
@@ -439,7 +445,7 @@ every clock runs at 25 MHz (40 ns), and ``scan_en`` and ``test_mode`` are
 both 1. In mission mode both are 0. ``test_mode`` also bypasses the reset
 synchronizers, so the reset ports must be held high while the chains shift.
 
-.. list-table:: Scan chains, ``scan_chains.txt``, run 008
+.. list-table:: Scan chains, ``scan_chains.txt``, run 014
    :header-rows: 1
 
    * - chains
@@ -469,7 +475,7 @@ wrappers.
 Timing
 ------
 
-.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 008
+.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 014
    :header-rows: 1
 
    * - mode
@@ -477,22 +483,22 @@ Timing
      - ``clk_demod``
      - ``ring_clk``
    * - ``func``
-     - +0.488
-     - +5.782
-     - +8.911
+     - +0.734
+     - +5.632
+     - +9.032
    * - ``shift``
-     - +20.591
-     - +21.052
-     - +21.245
+     - +20.602
+     - +21.061
+     - +21.249
 
-The worst hold slack at the fast corner is +0.011 ns in both modes, on
-``clk_fec`` (``records/paths_hold_fast_MODE.txt``). The worst ``clk_fec``
-setup paths run from the column select ``ti_col_sel[1]_reg`` into
-``tdi_transpose_in``. The worst ``clk_demod`` and ``ring_clk`` paths in
-``func``, and every worst path in ``shift``, are port paths. The worst hold
-paths are scan hops into the scan data input of a flop. The record names
-what limits each of the five worst paths by a rule on its start and end
-points, which is printed with it.
+The worst hold slack at the fast corner is +0.010 ns in both modes, on
+``clk_fec`` (``records/paths_hold_fast_MODE.txt``). The five worst
+``clk_fec`` setup paths start at the column select ``ti_col_sel[3]_reg``,
+and four of them end in ``tdi_transpose_in``. The worst ``clk_demod`` and
+``ring_clk`` paths in ``func``, and every worst path in ``shift``, are port
+paths. The worst hold paths are scan hops into the scan data input of a
+flop. The record names what limits each of the five worst paths by a rule on
+its start and end points, which is printed with it.
 
 Area and power
 --------------
@@ -502,27 +508,27 @@ test on the final netlist at the signed-off periods and counts the toggles
 of every pin, and the power follows from that activity at the typical corner
 with the extracted parasitics.
 
-.. list-table:: Area and power, ``records/area_power.txt``, run 008
+.. list-table:: Area and power, ``records/area_power.txt``, run 014
    :header-rows: 1
 
    * - figure
      - value
    * - standard-cell area, without fill
-     - 1,160,818.6 um2
+     - 1,165,418.2 um2
    * - macro area
      - 2,787,895.6 um2
    * - hold buffers (``sg13g2_dlygate4sd3_1``)
-     - 1,462, 23,873.9 um2 (2.1% of the cell area)
+     - 1,617, 26,405.0 um2 (2.3% of the cell area)
    * - power, typical corner, ``func``, 25.29 ms of ``workload``
-     - 25.27 mW
+     - 25.08 mW
    * - internal, switching, leakage
-     - 20.033, 5.215, 0.026 mW
+     - 19.863, 5.187, 0.026 mW
    * - clock network, sequential, combinational, macros
-     - 15.331, 9.574, 0.351, 0.018 mW
+     - 15.134, 9.575, 0.349, 0.018 mW
 
 Hold buffers are the instances named ``hold<N>`` by the timing repair, and
 the record checks their count against the repair logs of the clock tree and
-global routing stages (1,204 and 258).
+global routing stages (1,390 and 227).
 
 Hand-off views
 --------------
@@ -584,14 +590,14 @@ sign-off report, builds nothing and takes about 4 minutes. ``BUILD`` and
 Open points
 -----------
 
-* The trunk report fails: 488 of 967 trunk nets carry Metal2 or Metal3 more
-  than 1.68 um from a pin of the net, 46 of them more than 10 um (up to
-  42 um). Every trunk net is on its double-width rule.
-* The fast-corner hold slack is 11 ps, on a scan hop.
+* The trunk report fails. All 981 trunk nets are on the trunk rule, which
+  doubles width and spacing on Metal2 to Metal5, but 507 of them carry
+  Metal2 or Metal3 more than 1.68 um from a pin of the net, 46 of them more
+  than 10 um (up to 36 um). In 88 of them, some of that Metal2 wire is at
+  the default width of 0.2 um.
+* The fast-corner hold slack is 10 ps, on a scan hop.
 * The drop is static, at the average power of one bench run. Dynamic drop
-  is not analysed. ``VSS`` drops ten times more than ``VDD`` because the
-  east leg's top row has a ``VSS`` rail that no strap reaches
-  (runs/009-ir-asymmetry.rst). The fix is known and not in this database.
+  is not analysed.
 * The SRAMs add 0.018 mW by the kit's Liberty, which looks low for nine
   macros and is not checked against another source. Glitch power is not
   counted, since the activity comes from a run without cell delays.

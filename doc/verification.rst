@@ -436,7 +436,7 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
        fails on wire below twice its layer's default width, and layer on
        wire off Metal4 and Metal5
      - fail, width 88 and layer 507 of 981 nets, 46 of them with wire more
-       than 10 um from a pin (worst 35.9 um)
+       than 10 um from a pin (up to 36.4 um of it on one net)
    * - ``check-tm2``
      - ``checks/tm2_spacing.py``
      - the block's own TopMetal2 use and the kit's TM2.bR spacing in the GDS

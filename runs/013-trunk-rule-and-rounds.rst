@@ -7,8 +7,8 @@ before release 1.1. The report now gives, for each trunk net, a width result
 (wire below twice the layer's default width outside the 1.68 um pin window)
 and a layer result (wire below Metal4 outside that window), on every layer.
 The trials ran the detailed router alone and have no timing or sign-off
-figures. Figures are from ``checks/trunk_report.py``. "Over 10 um" counts
-nets with wire below Metal4 more than 10 um from every pin of the net.
+figures. Figures are from ``checks/trunk_report.py``. "Over 10 um" is its
+layer result with the window widened to 10 um (``--pin-reach 10``).
 
 .. list-table:: Trunk report on the trials (967 trunk nets)
    :header-rows: 1
@@ -115,7 +115,8 @@ rounds at drawn size. Round 4 ended on two Metal3 spacing errors between
 main route. Round 5 routed two nets in the densest clusters and stayed at 24
 violations for 30 minutes, until the time limit stopped it. Round 6 did not
 run. After round 4, 52 trunks break the layer rule, most of them by less
-than 1.3 um beyond their window (36 beyond 2 um, 6 beyond 3 um).
+than 1.3 um beyond their window: with the window widened to 2 um and 3 um the
+report fails 32 and 2.
 
 The other nets were then routed around the 963 held trunks of rounds 0
 to 4 (4 threads). The route came down to 2 violations and stayed there to

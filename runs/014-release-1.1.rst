@@ -61,8 +61,9 @@ Trunk report
    trunk_report: width: 88 of 981 fail
    trunk_report: layer: 507 of 981 fail
 
-46 of the layer failures have wire more than 10 um from every pin of the net
-(worst 35.9 um, ``clknet_6_53_0_clk_fec_regs``). The width failures are
+The same report with a 10 um window (``--pin-reach 10``) fails 46 nets on
+the layer result, the most being 36.4 um of Metal3 on
+``clknet_6_53_0_clk_fec_regs``. The width failures are
 short Metal2 pieces at the default width where the router's pin-access wire
 leaves the window. The block is not signed off, and the item stays in
 ``signoff/pending``.

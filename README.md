@@ -52,7 +52,7 @@ level, so its flat timing is the level's own.
 | utilization over the L | 52% at the floorplan | 51.91% | met |
 | max transition, data | 1.2 ns | no pin over at any corner | met |
 | max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.240 ns worst tree pin at slow (own check); no register clock pin over 150 ps | met |
-| clock trunks | Metal4/Metal5, double width, none on default rules | all 981 on the double-width rule; layer: 507 with Metal2/Metal3 more than 1.68 um from a pin, 46 more than 10 um (up to 36 um); width: 88 with default-width pin-access pieces outside the window | open |
+| clock trunks | Metal4/Metal5, double width, none on default rules | all 981 on the double-width rule; layer: 507 with Metal2/Metal3 more than 1.68 um from a pin, 46 more than 10 um (up to 36.4 um of it on one net); width: 88 with default-width pin-access pieces outside the window | open |
 | static IR drop | 3% per rail | 0.070% VSS, 0.109% VDD | met |
 | port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check | met |
 | DRC, LVS | kit's deck, no waiver | both pass | met |
