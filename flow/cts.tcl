@@ -393,6 +393,145 @@ foreach sram $srams {
   lappend offsets [list $inst $pins $clock $interface_pins $net]
 }
 
+# Tree cells spaced apart
+# Below Metal4 a trunk may only run within its pin windows, so where windows of two trunk nets meet, one trunk can
+# take the other's window. Each tree cell is padded by as far as its trunk pins' windows reach past its sides, and
+# no two padded tree cells may overlap in x in one row or in rows near enough for their windows to meet.
+set reach [expr {round($clock_trunk_pin_reach * $dbu)}]
+set rows_by_index {}
+set row_height ""
+set row_bottom ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$row_height eq ""} {
+    set row_height [[$row getSite] getHeight]
+    set site_width [[$row getSite] getWidth]
+    set row_bottom [$box yMin]
+  }
+  set row_bottom [expr {min($row_bottom, [$box yMin])}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_by_index [expr {([$box yMin] - $row_bottom) / $row_height}] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+set tree_cells {}
+foreach entry [clock_tree_nets] {
+  lassign $entry net trunk
+  if {!$trunk} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict lappend tree_cells [[$iterm getInst] getId] $iterm
+  }
+}
+set spacing {}
+set overhang_y 0
+foreach id [dict keys $tree_cells] {
+  set inst [[lindex [dict get $tree_cells $id] 0] getInst]
+  set box [$inst getBBox]
+  set left 0
+  set right 0
+  foreach iterm [dict get $tree_cells $id] {
+    set pin [$iterm getBBox]
+    set left [expr {max($left, $reach - ([$pin xMin] - [$box xMin]))}]
+    set right [expr {max($right, $reach - ([$box xMax] - [$pin xMax]))}]
+    set overhang_y [expr {max($overhang_y, $reach - ([$pin yMin] - [$box yMin]), $reach - ([$box yMax] - [$pin yMax]))}]
+  }
+  set pad_left [expr {$left > 0 ? $left / $site_width + 1 : 0}]
+  set pad_right [expr {$right > 0 ? $right / $site_width + 1 : 0}]
+  lappend spacing [list $inst [$box xMin] [$box yMin] [expr {[$box xMax] - [$box xMin]}] $pad_left $pad_right]
+}
+set row_reach [expr {2 * $overhang_y / $row_height + 1}]
+puts "[llength $spacing] tree cells, windows of [format %.2f $clock_trunk_pin_reach] um meet up to $row_reach rows away"
+
+# Cells keep their place in order of position where they can, and otherwise take the nearest free place.
+proc padded_free {taken index left right reach_rows} {
+  for {set row [expr {$index - $reach_rows}]} {$row <= $index + $reach_rows} {incr row} {
+    if {![dict exists $taken $row]} {
+      continue
+    }
+    foreach span [dict get $taken $row] {
+      if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set taken {}
+set moved 0
+set moved_total 0.0
+set moved_most 0.0
+set search_rows [expr {round($clock_tree_cell_search / double($row_height) * $dbu)}]
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $spacing]] {
+  lassign $entry inst x y width pad_left pad_right
+  set index [expr {($y - $row_bottom) / $row_height}]
+  set best ""
+  for {set offset 0} {$offset <= $search_rows} {incr offset} {
+    foreach candidate_row [lsort -unique [list [expr {$index - $offset}] [expr {$index + $offset}]]] {
+      if {![dict exists $rows_by_index $candidate_row]} {
+        continue
+      }
+      set dy [expr {abs($candidate_row - $index) * $row_height}]
+      if {$best ne "" && $dy >= [lindex $best 0]} {
+        continue
+      }
+      # candidate places: where it stands, and against either side of every padded cell in reach
+      set places [list $x]
+      for {set row [expr {$candidate_row - $row_reach}]} {$row <= $candidate_row + $row_reach} {incr row} {
+        if {[dict exists $taken $row]} {
+          foreach span [dict get $taken $row] {
+            lappend places [expr {[lindex $span 1] + $pad_left * $site_width}] [expr {[lindex $span 0] - $pad_right * $site_width - $width}]
+          }
+        }
+      }
+      foreach segment [dict get $rows_by_index $candidate_row] {
+        lassign $segment start end orient
+        foreach place $places {
+          set place [expr {$start + (($place - $start + ($place >= $x ? $site_width - 1 : 0)) / $site_width) * $site_width}]
+          if {$place < $start || $place + $width > $end} {
+            continue
+          }
+          set cost [expr {$dy + abs($place - $x)}]
+          if {$best ne "" && $cost >= [lindex $best 0]} {
+            continue
+          }
+          if {[padded_free $taken $candidate_row [expr {$place - $pad_left * $site_width}] \
+                [expr {$place + $width + $pad_right * $site_width}] $row_reach]} {
+            set best [list $cost $place $candidate_row $orient]
+          }
+        }
+      }
+    }
+    if {$best ne "" && [lindex $best 0] <= ($offset + 1) * $row_height} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no free place for tree cell [$inst getName] within $clock_tree_cell_search um"
+  }
+  lassign $best cost place row orient
+  dict lappend taken $row [list [expr {$place - $pad_left * $site_width}] [expr {$place + $width + $pad_right * $site_width}]]
+  set new_y [expr {$row_bottom + $row * $row_height}]
+  if {$place != $x || $new_y != $y} {
+    $inst setOrient $orient
+    incr moved
+    set distance [expr {double($cost) / $dbu}]
+    set moved_total [expr {$moved_total + $distance}]
+    set moved_most [expr {max($moved_most, $distance)}]
+  }
+  $inst setLocation $place $new_y
+  $inst setPlacementStatus FIRM
+  # by the database object, since set_placement_padding looks names up and loses their escapes
+  dpl::set_padding_inst $inst $pad_left $pad_right
+}
+puts [format "tree cells moved: %d of %d, %.1f um on average, %.1f um at most" $moved [llength $spacing] \
+  [expr {$moved ? $moved_total / $moved : 0}] $moved_most]
+detailed_placement
+estimate_parasitics -placement
+
 # clock tree built: port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FUNC)

@@ -132,6 +132,11 @@ set sram_tap_tries 5
 set sram_tap_penalty 0.02
 set sram_tap_tolerance 0.08
 set clock_trunk_rule clock_trunk
+# A trunk may use Metal2 and Metal3 this far from each of its pins (a stacked via with minimum-area pads, and a
+# jog of two Metal4 pitches); tree cells are spaced so that windows of different trunk nets never meet.
+set clock_trunk_pin_reach 1.68
+# farthest a tree cell is moved to find room, in um
+set clock_tree_cell_search 40
 set clock_trunk_layers {Metal4 Metal5}
 # Width and spacing are doubled on every layer that a trunk wire can take, so that only pin stubs stay at the default width.
 set clock_trunk_rule_layers {Metal2 Metal3 Metal4 Metal5}
