@@ -48,7 +48,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place scan cts groute route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place scan cts groute trunks route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -59,6 +59,7 @@ place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
 scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_1_groute.odb
+trunks: $(BUILD)/7_2_trunks.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
@@ -118,7 +119,7 @@ $(BUILD)/5_scan.odb: $(STAMPS)/5_scan
 $(BUILD)/scan_chains.txt: $(BUILD)/5_scan.odb
 	@test -f $@
 
-# clock trees, SRAM clock taps, timing repair at both corners
+# clock trees, SRAM clock taps, tree cells spaced, timing repair at both corners
 $(STAMPS)/6_cts: FORCE | $(BUILD)/5_scan.odb
 	$(call hash_inputs,$@,$(BUILD)/5_scan.odb flow/cts.tcl flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
 
@@ -132,12 +133,21 @@ $(STAMPS)/7_1_groute: FORCE | $(BUILD)/6_cts.odb
 $(BUILD)/7_1_groute.odb: $(STAMPS)/7_1_groute
 	$(OPENROAD_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
 
-# detailed route
-$(STAMPS)/7_route: FORCE | $(BUILD)/7_1_groute.odb
-	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route.tcl flow/route_opens.py flow/kit.tcl $(FLOW_COMMON),)
+# clock trunks alone, even tree levels first, then odd ones
+$(STAMPS)/7_2_trunks: FORCE | $(BUILD)/7_1_groute.odb
+	$(call hash_inputs,$@,$(BUILD)/7_1_groute.odb flow/route_trunks.py flow/trunks.py flow/kit.tcl $(FLOW_COMMON),)
+
+$(BUILD)/7_2_trunks.odb: $(STAMPS)/7_2_trunks
+	$(RUN) $(OPENROAD) -no_splash -python -exit flow/route_trunks.py 2>&1 | tee $(LOGS)/7_2_trunks.log
+	@test -f $@
+
+# detailed route of every other net, the trunks held
+$(STAMPS)/7_route: FORCE | $(BUILD)/7_2_trunks.odb
+	$(call hash_inputs,$@,$(BUILD)/7_2_trunks.odb flow/route.py flow/trunks.py flow/route_opens.py flow/kit.tcl $(FLOW_COMMON),)
 
 $(BUILD)/7_route.odb: $(STAMPS)/7_route
-	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/route.py 2>&1 | tee $(LOGS)/7_route.log
+	@test -f $@
 
 # fill, final database, netlist, parasitics at each corner, GDS
 $(STAMPS)/8_final: FORCE | $(BUILD)/7_route.odb
