@@ -48,7 +48,7 @@ define hash_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan macros pdn place scan cts groute trunks route final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
+.PHONY: all synth floorplan macros pdn place scan cts groute trunks route eco final views views-commit signoff ci ci-flow cases signoff-function check-derate check-floorplan check-floorplan-faults check-flow-faults signoff-early test model clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -61,6 +61,7 @@ cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_1_groute.odb
 trunks: $(BUILD)/7_2_trunks.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_3_eco.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # synthesis
@@ -149,9 +150,17 @@ $(BUILD)/7_route.odb: $(STAMPS)/7_route
 	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/route.py 2>&1 | tee $(LOGS)/7_route.log
 	@test -f $@
 
+# hold ECO on extracted parasitics, the trunks held
+$(STAMPS)/7_3_eco: FORCE | $(BUILD)/7_route.odb
+	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/eco.py flow/eco_extract.tcl flow/trunks.py flow/route_opens.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
+
+$(BUILD)/7_3_eco.odb: $(STAMPS)/7_3_eco
+	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/eco.py 2>&1 | tee $(LOGS)/7_3_eco.log
+	@test -f $@
+
 # fill, final database, netlist, parasitics at each corner, GDS
-$(STAMPS)/8_final: FORCE | $(BUILD)/7_route.odb
-	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/final.tcl flow/report.tcl flow/gds.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_COMMON),)
+$(STAMPS)/8_final: FORCE | $(BUILD)/7_3_eco.odb
+	$(call hash_inputs,$@,$(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/gds.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_COMMON),)
 
 $(BUILD)/6_final.odb: $(STAMPS)/8_final
 	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/8_final.log

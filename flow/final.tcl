@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 read_views slow
-read_db $build/7_route.odb
+read_db $build/7_3_eco.odb
 
 # plain fill, since IHP's decap cells break M1.b
 filler_placement $fill_cells

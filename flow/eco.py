@@ -1,0 +1,105 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.environ["FLOW_DIR"])
+import trunks as trunk_tools  # noqa: E402
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source $::env(FLOW_DIR)/kit.tcl")
+tcl("source $::env(FLOW_DIR)/timing.tcl")
+build = Path(tcl("set build"))
+reports = Path(tcl("set reports"))
+source = build / "7_route.odb"
+target = build / "7_3_eco.odb"
+flow_dir = Path(os.environ["FLOW_DIR"])
+
+# parasitics of the routed layout, extracted as the final stage does
+extraction = subprocess.run(["openroad", "-no_init", "-exit", str(flow_dir / "eco_extract.tcl")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+(build / "logs" / "7_3_eco_extract.log").write_text(extraction.stdout)
+spefs = {corner: build / "eco" / f"7_route_{corner}.spef" for corner in ("slow", "fast")}
+if extraction.returncode != 0 or not all(spef.is_file() for spef in spefs.values()):
+    sys.exit("eco: the extraction failed, see logs/7_3_eco_extract.log")
+
+tcl("read_corners {slow fast}")
+tcl(f"read_db {source}")
+for corner, spef in spefs.items():
+    tcl(f"read_spef -corner {corner} {spef}")
+tcl("set ::clock_tree_built 1")
+tcl("read_checked_sdc $::env(SDC_FUNC)")
+tcl("set_propagated_clock [all_clocks]")
+tcl("set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] "
+    "-clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]")
+tcl("foreach {layer adjustment} $groute_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
+block = design.getBlock()
+tcl(f"report_corner_slack {reports}/7_3_eco_before_slack.txt")
+
+# Hold at the fast corner rests on the clock tree's extracted delays, which global routing underestimates on
+# gated branches, so the last misses are mended here on extracted parasitics. Shift paths share the tree and are
+# repaired too. Every cell but the new delay cells keeps its place.
+tcl("unset_case_analysis [get_ports {scan_en test_mode}]")
+tcl("set_dont_use $timing_dont_use")
+tcl("unset_dont_use $hold_cells")
+before = {inst.getId() for inst in block.getInsts()}
+status = {}
+for inst in block.getInsts():
+    status[inst.getId()] = inst.getPlacementStatus()
+    if inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+tcl("global_route -start_incremental")
+tcl("repair_timing -hold -hold_margin $hold_margin")
+added = [inst for inst in block.getInsts() if inst.getId() not in before]
+tcl(f"report_corner_slack {reports}/7_3_eco_slack.txt")
+tcl("detailed_placement")
+for inst in block.getInsts():
+    if inst.getId() in status:
+        inst.setPlacementStatus(status[inst.getId()])
+
+# nets whose pins changed are routed again, the clock trunks held
+changed = {}
+for inst in added:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+            changed[net.getId()] = net
+for net in changed.values():
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+tcl("global_route -end_incremental")
+tcl("set_case_analysis 0 [get_ports {scan_en test_mode}]")
+print(f"eco: {len(added)} delay cells added, {len(changed)} nets routed again")
+if not added:
+    tcl(f"write_db {target}")
+    sys.exit(0)
+
+tcl("set_thread_count $route_threads")
+rule_name = tcl("set clock_trunk_rule")
+trunks = trunk_tools.trunk_nets(block, rule_name)
+growth = trunk_tools.rule_growth(block, rule_name, tcl("set clock_trunk_layers").split())
+held, guides, obstructions = trunk_tools.hold(block, trunks, growth)
+print(f"eco: {len(held)} trunk nets held")
+tcl(f"detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc {reports}/7_3_eco_drc.rpt")
+violations = int(tcl("drt::detailed_route_num_drvs"))
+taken = trunk_tools.release(held, guides, obstructions)
+if taken:
+    sys.exit(f"eco: the router gave {len(taken)} held trunk nets a wire: {' '.join(taken[:5])}")
+antennas = int(tcl(f"check_antennas -report_file {reports}/7_3_eco_antennas.txt"))
+print(f"eco: the router ended with {violations} violations, {antennas} nets break the antenna rule")
+if violations or antennas:
+    sys.exit("eco: the routed ECO is not clean")
+tcl(f"write_db {target}")
+
+check = subprocess.run(["openroad", "-no_splash", "-python", "-exit", str(flow_dir / "route_opens.py"), str(target)],
+                       stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+print(check.stdout)
+if check.returncode != 0 or not re.search(r"^route_opens: PASS", check.stdout, re.MULTILINE):
+    target.rename(build / "7_3_eco_open.odb")
+    sys.exit("eco: an open net after the ECO, database kept as 7_3_eco_open.odb")
