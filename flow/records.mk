@@ -20,6 +20,9 @@ records:
 	  CORNER=fast MODE=$$mode SIDE=hold $(OPENROAD_RUN) flow/record_paths.tcl 2>&1 | tee $(LOGS)/record_paths_hold_$$mode.log; \
 	done
 	CORNER=slow MODE=func $(OPENROAD_RUN) flow/record_pins.tcl 2>&1 | tee $(LOGS)/record_pins.log
+	for corner in slow fast; do \
+	  CORNER=$$corner MODE=func $(OPENROAD_RUN) flow/record_views.tcl 2>&1 | tee $(LOGS)/record_views_$$corner.log; \
+	done
 	$(RECORD_AREA_POWER) $(BUILD)/6_final.odb $(RECORD_SIGNOFF_REPORT) $(RECORD_OUT)/area_power.txt $(RECORD_REPAIR_LOGS) 2>&1 | tee $(LOGS)/record_area_power.log
 
 # each record script on a bad input must fail, and fail on the fault that the input holds
