@@ -33,7 +33,8 @@ define record_fails
 endef
 
 # The small block of the own checks stands in for the final stage. Its parasitics leave out the unrouted nets,
-# its constraints have clk_fec alone, and in shift they give no port a budget.
+# its constraints have clk_fec alone, and in shift they give no port a budget. record_views would stop at those
+# parasitics, so its case is the part that times the shipped model, run in sta on a model without the arc.
 records-negative:
 	@mkdir -p $(RECORD_NEGATIVE)
 	CHECKS_DEF=$(CHECK_CASES)/checks_block_bad.def CHECKS_OUT=$(RECORD_NEGATIVE) $(OPENROAD_RUN) tests/gen/checks_def_to_odb.tcl > $(RECORD_NEGATIVE)/load.log 2>&1
@@ -44,4 +45,5 @@ records-negative:
 	$(call record_fails,record_pins,has no clock or budget,BUILD=$(RECORD_NEGATIVE) RECORD_CLOCKS=clk_fec CORNER=slow MODE=shift SDC=$(CHECK_CASES)/checks_block_shift.sdc $(OPENROAD_RUN) flow/record_pins.tcl)
 	$(call record_fails,record_area_power_log,has no hold repair line,$(RECORD_AREA_POWER) $(RECORD_NEGATIVE)/6_final.odb $(RECORD_CASES)/report_without_power.json $(RECORD_NEGATIVE)/area_power.txt $(RECORD_NEGATIVE)/load.log)
 	$(call record_fails,record_area_power_report,has no item total under the check power,$(RECORD_AREA_POWER) $(RECORD_NEGATIVE)/6_final.odb $(RECORD_CASES)/report_without_power.json $(RECORD_NEGATIVE)/area_power.txt $(RECORD_CASES)/repair_without_hold.log)
+	$(call record_fails,record_views,has no path from clk_fec to a rise at msc_valid,BUILD=$(RECORD_NEGATIVE) MODEL=$(RECORD_CASES)/model_without_msc_valid_arc.lib $(RUN) sta -no_init -exit flow/record_views.tcl)
 	@echo "records-negative: every record script fails on its bad input"
