@@ -46,6 +46,10 @@ inserted = 0
 for log in logs:
     text = log.read_text(errors="replace")
     counts = [int(count) for count in re.findall(r"RSZ-0032\] Inserted (\d+) hold buffers", text)]
+    # The hold ECO counts its new cells in the database, since the resizer's line gave 45 for 53 there.
+    added = re.findall(r"^eco: (\d+) delay cells added", text, re.MULTILINE)
+    if added:
+        counts = [int(count) for count in added]
     if not counts and "No hold violations found" not in text:
         fail(f"{log} has no hold repair line (RSZ-0032, or no hold violations found)")
     print(f"record_area_power: {log}: {sum(counts)} hold buffers inserted")
