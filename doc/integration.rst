@@ -9,14 +9,14 @@ asynchronous clocks, three active-low resets and ten scan chains. The ports
 and their behaviour are given in :doc:`interface`, and the floorplan with its
 derivation in :doc:`implementation`.
 
-The figures below are those of run 014 (commit 46f3fd0), release 1.1. Each
+The figures below are those of run 016 (commit 2942db6), release 1.2. Each
 table is one output of ``make records`` or of the sign-off report, named in
 its caption, so that it can be renewed from the next run.
 
 Outline
 -------
 
-.. list-table:: Outline, run 014
+.. list-table:: Outline, run 016
    :header-rows: 1
 
    * - item
@@ -52,7 +52,7 @@ Buses run in index order from the first position. Pins are 9.6 um apart on
 the south edges and 9.24 to 9.66 um on the west edges, on the track grid.
 ``records/pins.txt`` lists every pin.
 
-.. list-table:: Signal pins, ``records/pins.txt``, run 014
+.. list-table:: Signal pins, ``records/pins.txt``, run 016
    :header-rows: 1
 
    * - edge
@@ -196,7 +196,7 @@ The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, which run
 north-south over the whole L. The chip connects to them with TopMetal2
 stripes and TopVia2.
 
-.. list-table:: Supply pins, ``records/pins.txt``, run 014
+.. list-table:: Supply pins, ``records/pins.txt``, run 016
    :header-rows: 1
 
    * - net
@@ -268,21 +268,23 @@ The block's share is its static drop at the power below, with the supply held
 ideal at its 46 pin straps of each net. The chip keeps the rest for its own
 grid.
 
-.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 014
+.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 016
    :header-rows: 1
 
    * - rail
      - block
      - left to the chip
    * - ``VDD``
-     - 0.109% (1.31 mV)
-     - 2.89% (34.7 mV)
+     - 0.135% (1.61 mV)
+     - 2.87% (34.4 mV)
    * - ``VSS``
-     - 0.070% (0.838 mV)
-     - 2.93% (35.2 mV)
+     - 0.077% (0.919 mV)
+     - 2.92% (35.1 mV)
 
-Both rails have their largest drop at the same clock buffer in the east leg
-(``clkbuf_leaf_329_clk_fec_regs``). The east leg's core ends on a row
+Both rails have their largest drop at a clock buffer. On ``VDD`` it is the
+tree buffer ``delaybuf_37_clk_fec`` at (1963.44, 1073.01) um, and on ``VSS``
+the SRAM clock tap ``g_bank_4_u_tdi_bank_u_sram_u_macro_clock_tap_1`` at
+(2489.52, 669.45) um in the east leg. The east leg's core ends on a row
 boundary 4.2 um below the notch, so the straps reach the rails of its top
 row as well.
 
@@ -295,7 +297,7 @@ SDC. Skew is the spread of the insertion delay over the register clock pins
 of a clock. Every SRAM clock pin is tapped ahead of its interface registers
 on purpose, so it is given apart and is not part of the skew.
 
-.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 014
+.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 016
    :header-rows: 1
 
    * - clock
@@ -305,51 +307,51 @@ on purpose, so it is given apart and is not part of the skew.
      - SRAM clock pins (min, mean, max)
    * - ``clk_fec``
      - slow
-     - 2.187, 2.447, 2.864
-     - 0.677
-     - 1.411, 1.669, 1.866
+     - 2.176, 2.444, 2.871
+     - 0.694
+     - 1.418, 1.664, 1.857
    * - ``clk_fec``
      - typ
-     - 1.434, 1.589, 1.857
-     - 0.423
-     - 0.923, 1.088, 1.197
+     - 1.430, 1.588, 1.856
+     - 0.427
+     - 0.925, 1.085, 1.192
    * - ``clk_fec``
      - fast
-     - 1.001, 1.107, 1.292
-     - 0.291
-     - 0.649, 0.764, 0.829
+     - 1.000, 1.108, 1.289
+     - 0.289
+     - 0.649, 0.763, 0.827
    * - ``clk_demod``
      - slow
-     - 1.156, 1.225, 1.331
-     - 0.175
+     - 1.153, 1.225, 1.333
+     - 0.180
      -
    * - ``clk_demod``
      - typ
-     - 0.739, 0.786, 0.857
-     - 0.118
+     - 0.739, 0.787, 0.858
+     - 0.119
      -
    * - ``clk_demod``
      - fast
-     - 0.497, 0.532, 0.582
-     - 0.085
+     - 0.498, 0.533, 0.582
+     - 0.084
      -
    * - ``ring_clk``
      - slow
-     - 1.502, 1.561, 1.701
-     - 0.199
+     - 1.514, 1.577, 1.719
+     - 0.205
      -
    * - ``ring_clk``
      - typ
-     - 0.963, 1.010, 1.108
-     - 0.144
+     - 0.975, 1.023, 1.124
+     - 0.150
      -
    * - ``ring_clk``
      - fast
-     - 0.662, 0.697, 0.766
-     - 0.104
+     - 0.671, 0.707, 0.782
+     - 0.110
      -
 
-.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 014
+.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 016
    :header-rows: 1
 
    * - clock
@@ -369,7 +371,7 @@ on purpose, so it is given apart and is not part of the skew.
      - 144
      - 812
      - 1,621
-     - 137.3, 127.6, 118.2 fF
+     - 138.3, 128.6, 119.0 fF
    * - ``clk_demod``
      - 758
      - 0
@@ -378,7 +380,7 @@ on purpose, so it is given apart and is not part of the skew.
      - 17
      - 95
      - 189
-     - 126.3, 120.6, 115.3 fF
+     - 121.5, 116.3, 111.5 fF
    * - ``ring_clk``
      - 521
      - 0
@@ -387,13 +389,19 @@ on purpose, so it is given apart and is not part of the skew.
      - 2
      - 74
      - 124
-     - 137.1, 127.5, 118.0 fF
+     - 136.9, 127.3, 117.9 fF
 
 Levels count the buffers and clock gates from the port to a clock pin. A
 trunk net drives further tree cells and a leaf net only register and SRAM
 clock pins. The trees also hold 279, 88 and 52 dummy loads of the tree
 builder, which are not counted as buffers. The port load is the pin and
 wire capacitance that the chip's clock driver sees.
+
+Every trunk net carries the rule ``clock_trunk``, which doubles width and
+spacing on Metal2 to Metal5, and runs on Metal4 and Metal5. Narrower wire
+and other layers are allowed only within 1.68 um of a pin of the net. The
+trunk report (``trunk_report.txt``) passes, with none of the 981 trunk nets
+failing the width or the layer check.
 
 The chip must give each clock port:
 
@@ -445,7 +453,7 @@ every clock runs at 25 MHz (40 ns), and ``scan_en`` and ``test_mode`` are
 both 1. In mission mode both are 0. ``test_mode`` also bypasses the reset
 synchronizers, so the reset ports must be held high while the chains shift.
 
-.. list-table:: Scan chains, ``scan_chains.txt``, run 014
+.. list-table:: Scan chains, ``scan_chains.txt``, run 016
    :header-rows: 1
 
    * - chains
@@ -475,7 +483,7 @@ wrappers.
 Timing
 ------
 
-.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 014
+.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 016
    :header-rows: 1
 
    * - mode
@@ -483,22 +491,24 @@ Timing
      - ``clk_demod``
      - ``ring_clk``
    * - ``func``
-     - +0.734
-     - +5.632
-     - +9.032
+     - +0.847
+     - +5.599
+     - +9.024
    * - ``shift``
-     - +20.602
-     - +21.061
-     - +21.249
+     - +20.654
+     - +21.059
+     - +21.238
 
-The worst hold slack at the fast corner is +0.010 ns in both modes, on
+The worst hold slack at the fast corner is +0.021 ns in both modes, on
 ``clk_fec`` (``records/paths_hold_fast_MODE.txt``). The five worst
-``clk_fec`` setup paths start at the column select ``ti_col_sel[3]_reg``,
-and four of them end in ``tdi_transpose_in``. The worst ``clk_demod`` and
-``ring_clk`` paths in ``func``, and every worst path in ``shift``, are port
-paths. The worst hold paths are scan hops into the scan data input of a
-flop. The record names what limits each of the five worst paths by a rule on
-its start and end points, which is printed with it.
+``clk_fec`` setup paths start at the column select ``ti_col_sel[3]_reg``
+and end in ``tdi_transpose_in``. The worst ``clk_demod`` and ``ring_clk``
+paths in ``func``, and every worst path in ``shift``, are port paths. The
+worst hold path is a scan hop into the scan data input of a flop, and so
+are three more of the five worst. The other one is a functional path from
+``dp_soft[15]_reg`` to ``u_vit_decoder.in_soft[15]_reg`` with a slack of
+0.029 ns. The record names what limits each of the five worst paths by a
+rule on its start and end points, which is printed with it.
 
 Area and power
 --------------
@@ -508,27 +518,27 @@ test on the final netlist at the signed-off periods and counts the toggles
 of every pin, and the power follows from that activity at the typical corner
 with the extracted parasitics.
 
-.. list-table:: Area and power, ``records/area_power.txt``, run 014
+.. list-table:: Area and power, ``records/area_power.txt``, run 016
    :header-rows: 1
 
    * - figure
      - value
    * - standard-cell area, without fill
-     - 1,165,418.2 um2
+     - 1,166,506.8 um2
    * - macro area
      - 2,787,895.6 um2
    * - hold buffers (``sg13g2_dlygate4sd3_1``)
-     - 1,617, 26,405.0 um2 (2.3% of the cell area)
+     - 1,692, 27,629.7 um2 (2.4% of the cell area)
    * - power, typical corner, ``func``, 25.29 ms of ``workload``
-     - 25.08 mW
+     - 25.07 mW
    * - internal, switching, leakage
-     - 19.863, 5.187, 0.026 mW
+     - 19.862, 5.181, 0.026 mW
    * - clock network, sequential, combinational, macros
-     - 15.134, 9.575, 0.349, 0.018 mW
+     - 15.125, 9.575, 0.352, 0.018 mW
 
-Hold buffers are the instances named ``hold<N>`` by the timing repair, and
-the record checks their count against the repair logs of the clock tree and
-global routing stages (1,390 and 227).
+Hold buffers are the instances named ``hold<N>`` by the timing repair and
+the hold ECO. The record checks their count against the repair logs of the
+clock tree, global routing and hold ECO stages (1,424, 215 and 53).
 
 Hand-off views
 --------------
@@ -581,21 +591,16 @@ From a clean checkout with the tools of the README:
    make records      # the closure record of the final stage
    make records-negative
 
-``make signoff`` takes about an hour at 4 threads for the stages and another
-hour for the sign-off command and the project's checks. ``make records``
-reads the final database, its SPEFs, both SDCs, the repair logs and the
-sign-off report, builds nothing and takes about 4 minutes. ``BUILD`` and
-``SIGNOFF_OUT`` move the build and sign-off folders.
+The stages of ``make signoff`` took about an hour at 4 threads in run 014,
+and the sign-off command and the project's checks take about another hour.
+``make records`` reads the final database, its SPEFs, both SDCs, the repair
+logs and the sign-off report, builds nothing and takes about 4 minutes.
+``BUILD`` and ``SIGNOFF_OUT`` move the build and sign-off folders.
 
 Open points
 -----------
 
-* The trunk report fails. All 981 trunk nets are on the trunk rule, which
-  doubles width and spacing on Metal2 to Metal5, but 507 of them carry
-  Metal2 or Metal3 more than 1.68 um from a pin of the net, 46 of them more
-  than 10 um (up to 36 um). In 88 of them, some of that Metal2 wire is at
-  the default width of 0.2 um.
-* The fast-corner hold slack is 10 ps, on a scan hop.
+* The fast-corner hold slack is 21 ps, on a scan hop.
 * The drop is static, at the average power of one bench run. Dynamic drop
   is not analysed.
 * The SRAMs add 0.018 mW by the kit's Liberty, which looks low for nine
