@@ -94,7 +94,7 @@ from the notch it would lie at 1361.22 um, off the row grid, and
 ``initialize_floorplan`` would round it up to an extra row whose top VSS rail
 lies 0.2 um from the notch, where the grid places neither rail nor via. That
 row was the VSS hot spot of run 008 (1.03%, runs/009-ir-asymmetry.rst), and
-without it the VSS drop is 0.070% in run 014. The notch
+without it the VSS drop is 0.077% in run 016. The notch
 also gets a hard placement blockage and a routing obstruction on every routing
 layer, so that no cell, wire or strap of this block lands there. Tracks on Metal1 to
 Metal5 have a pitch of 0.48 um in x and 0.42 um in y, on the grid of the cells.
@@ -437,6 +437,32 @@ The offsets reached are recorded in ``reports/6_cts_sram_clocks.txt`` with
 the count of hold buffers left on the macro's inputs. They are about half as
 large at the fast corner, where the SRAM hold requirement is smaller too.
 
+Tree-cell spacing
+~~~~~~~~~~~~~~~~~
+
+Below Metal4 a trunk may only run within 1.68 um of its pins (see the trunk
+rule below), and where the windows of two trunk nets touch, one trunk can run
+through the other's window. After the SRAM taps and before timing repair,
+every cell on a trunk net (root, branch and leaf buffers, clock gates and the
+builder's dummy loads, 2,980 cells in run 016) is therefore given room. Each cell is
+padded on each side by as far as the windows of its trunk pins reach past that
+side, in whole sites (two to three sites for ``sg13g2_buf_16``). Every pin
+lies at least 0.61 um inside its row, so a window reaches 1.07 um into the
+neighbouring rows and no farther than the next row. No two padded tree cells
+may overlap in x in one row or in neighbouring rows. The stage takes the cells
+in order of position, leaves each where it is free, and otherwise moves it to
+the nearest free place within 40 um. The cells are then firm, so that no later
+legalization moves them, and the padding keeps other cells out during the
+stage's own legalizations.
+
+Windows of two trunk nets then meet only at a tree cell's own input and
+output. Trunk nets are numbered by tree level from the net on the clock port,
+and a cell's input and output differ by one level, so nets of one parity never
+have touching windows. On run 014's inputs the spacing took the pairs of
+touching windows within one parity from 434 to 0 and moved 1,180 tree cells
+by 5.9 um on average, with setup at the slow corner 5 ps lower after the
+tree (runs/015-tree-spacing-and-trunk-rounds.rst).
+
 Trunk rule
 ~~~~~~~~~~
 
@@ -460,20 +486,11 @@ layers only within 1.68 um of a pin of the net, which holds what pin access
 needs: a stacked via from the Metal1 pin with Metal2 and Metal3 pads at the
 minimum area of 0.144 um2 (0.72 um of a 0.2 um wire), and a Metal3 jog of up
 to two Metal4 pitches (0.96 um) to a track that takes a double-width wire at
-double spacing. Release 1.1's layout fails it (runs/014-release-1.1.rst), and
-the item is open.
-
-Five remedies for the layer were tried (runs/010-trunk-routing.rst,
-runs/011-closure.rst and runs/013-trunk-rule-and-rounds.rst). Rerouting the
-failing nets on the routed database made more of them fail. Routing the
-trunks first and alone with Metal2 and Metal3 closed outside their windows
-left about 200 outside, and the second route, which kept them only by their
-missing guides, edited some of them without checking them and left trunks
-open. Holding the finished trunks as obstructions with their wires detached
-stops that, and routing the trunks in rounds whose windows do not touch
-brings the count to 52. But the last rounds and the route of the other nets
-around held trunks did not finish without violations. The flow therefore
-routes the trunks with the other nets under the wider rule.
+double spacing. Routed with the other nets, as in release 1.1, 507 of 981
+trunks broke it, and 88 had default-width Metal2 where the router tapers a
+rule net near its pins, up to 2 um past the pin. The trunks are therefore
+routed alone, before every other net, with Metal2 and Metal3 closed outside
+their windows (see Routing).
 
 Timing repair
 ~~~~~~~~~~~~~
@@ -498,10 +515,33 @@ margin and with Metal4 and Metal5 taken at Metal3's capacitance
 legalization, and puts ``sg13g2_antennanp`` diodes beside gates whose nets
 break the antenna rule (five rounds, 30% ratio margin).
 
-``flow/route.tcl`` routes in detail with 8 threads on Metal1 to Metal5, with
-up to 64 iterations. Antennas are checked after it, and each of up to three
-rounds of diodes is followed by another detailed route. Nothing is routed
-above Metal5, and TopMetal2 carries nothing of the block.
+The trunk stage, ``flow/route_trunks.py``, routes the clock trunks in detail
+before any other net, in four rounds, each in an OpenROAD session of its own.
+Round 0 routes the trunk nets of even tree levels and round 1 those of odd
+levels. In each, Metal2 and Metal3 are closed by obstructions outside the pin
+windows of the round's nets, and every other net has its guides cleared, so
+the router leaves it alone. The nets of earlier rounds are held: the wire is
+detached from the net, its guides are cleared, and an obstruction is put on
+each of its shapes, the minimum-area patches included (the path iterator
+leaves those out, so they are read from the raw wire). A held net cannot be
+seen or edited by the router, which in run 011 edited trunks that it was not
+routing and did not check them. Round 2 checks antennas with only the trunks
+routed and puts diodes on trunks within the repair's 30% margin, which takes
+their wires. The repair writes the global route of every other net into the
+database as wire, and that wire is removed again, since the router of the
+next round took those nets for routed ones. Round 3 routes again every trunk
+that has lost its wire or that runs below Metal4 outside its own windows, as
+a trunk can where the window of another net of its round lies close, with
+only those nets' windows open. A trunk that a round leaves with violations
+loses its wire and is routed with the other nets.
+
+``flow/route.py`` then routes every other net in detail, with 8 threads and
+up to 64 iterations, around the held trunks, whose obstructions on Metal4 and
+Metal5 are grown by the rule's extra spacing. Antennas are checked after it,
+and each of up to three rounds of diodes is followed by another detailed
+route with the trunks held again. A trunk that a diode strips of its wire is
+routed with the other nets, and the stage lists it. Nothing is routed above
+Metal5, and TopMetal2 carries nothing of the block.
 
 The stage then saves ``7_route.odb`` and checks it for open nets with
 ``flow/route_opens.py``. The script orders every wire with OpenDB's
@@ -514,8 +554,27 @@ database is then renamed ``7_route_open.odb`` for inspection, so make finds no
 ``7_route.odb`` and routes again on the next call. The check is needed because
 the detailed router checks only the nets it routes. In run 011 a second
 detailed route edited trunks that it was not routing, left a Metal5 branch of
-``clknet_5_3_0_clk_fec_regs`` open and reported no error. In run 014 the check took 3.5 s and passed on
-all 52260 nets.
+``clknet_5_3_0_clk_fec_regs`` open and reported no error. In run 016 the check took 3.4 s and passed on
+all 52,269 nets.
+
+Hold ECO
+~~~~~~~~
+
+Global routing underestimates the clock delays of gated branches at the fast
+corner. In run 016 a scan hop from a bank's write-data register into a path
+metric register behind a clock gate had at least the repair margin of
+0.05 ns of hold after global routing, and -0.009 ns once extracted. ``flow/eco.py`` therefore mends
+hold on the routed layout. It extracts ``7_route.odb`` in a session of its own
+with the final stage's rules and spread (``flow/eco_extract.tcl``), since
+extraction drops the router's patches from the database it runs on. It then
+reads those SPEFs at the slow and fast corners, locks every placed cell,
+repairs hold with the 0.05 ns margin of the earlier stages (``scan_en`` and
+``test_mode`` set free for the shift paths), and legalizes only the new delay
+cells. The nets on their pins lose their wires and are routed again in a
+detailed route of the whole block, with the trunks held as in the route stage,
+so that the router cannot edit them. The stage stops on any router violation,
+antenna violation or open net, and writes ``7_3_eco.odb``, which the final
+stage reads.
 
 The first routed layout had 137 pins over the 1.2 ns slew limit at the slow
 corner, on long nets from weak flops. One of them, 830 um from a read-data
@@ -523,9 +582,9 @@ register to its load, was estimated at 78 fF and 0.54 ns after global
 routing, and extracted at 175 fF and 1.55 ns, because the detailed router
 took it off Metal5, whose capacitance per um the platform puts at half that
 of Metal2 to Metal4. The slew and load repair therefore takes the upper
-layers at Metal3's value. An ECO on the routed database was tried instead:
-the detailed router then took every net again, and trunk nets came out only
-partly annotated in the extraction, so it is not part of the flow.
+layers at Metal3's value. An ECO on the routed database was tried instead
+(run 011), before trunks were held: the detailed router then took every net
+again, and trunk nets came out only partly annotated in the extraction.
 
 Final layout
 ------------
@@ -671,10 +730,10 @@ sign-off installation, so the shipped SDC of each mode is written by ``write_sdc
 the mode's SDC is read on the final database with the three corners and their
 SPEFs loaded and the clocks propagated. Each budget then stands as a number
 with a ``-reference_pin`` on the register whose clock arrival lies nearest
-the mean at every corner. In run 008 these are
-``u_depuncture.copy_index[8]_reg/CLK`` for ``clk_fec``,
-``u_sb_fifo.g_entry[13].word[33]_reg/CLK`` for ``clk_demod`` and
-``u_cfg_sync.xfer_table[74]_reg/CLK`` for ``ring_clk``. The comments of the
+the mean at every corner. In run 016 these are
+``u_depuncture.g_slot[3].slot_bits[36]_reg/CLK`` for ``clk_fec``,
+``u_sb_fifo.g_entry[10].word[23]_reg/CLK`` for ``clk_demod`` and
+``u_cfg_sync.xfer_table[31]_reg/CLK`` for ``ring_clk``. The comments of the
 mode SDCs do not survive, and the early derates of cells and nets are
 written as one command.
 
@@ -683,39 +742,43 @@ sources a file, names an absolute path, uses a Tcl variable or calls a
 procedure of the flow, or that does not read back in ``sta`` on
 ``baguala_fec.v`` at the slow corner without a warning. Sign-off picks its
 reference register at each corner alone, so the shipped SDC times ports a
-few picoseconds apart from it:
+few picoseconds apart from it. ``make records`` compares the two
+(``flow/record_views.tcl``, ``records/views_CORNER.txt``). Register paths run
+from a ``clk_fec`` register or SRAM clock pin to a register, SRAM or clock
+gate on ``clk_fec``, input paths from every input port but the clocks, and
+output paths to every output port.
 
-.. list-table:: ``func``, worst slack with the mode SDC and with the shipped one, run 008
+.. list-table:: ``func``, worst setup and hold slack (ns) with the mode SDC and with the shipped one, run 016
    :header-rows: 1
 
    * - corner
-     - path
+     - paths
      - mode SDC
      - shipped SDC
    * - slow
-     - ``clk_fec`` setup, hold
-     - 0.488, 0.056 ns
-     - 0.488, 0.056 ns
+     - registers
+     - 0.847, 0.155
+     - 0.847, 0.155
    * - slow
-     - inputs setup, hold
-     - 2.989, 0.139 ns
-     - 2.993, 0.136 ns
+     - inputs
+     - 3.310, 0.297
+     - 3.313, 0.295
    * - slow
-     - outputs setup, hold
-     - 4.275, 0.450 ns
-     - 4.271, 0.452 ns
+     - outputs
+     - 4.377, 0.438
+     - 4.374, 0.440
    * - fast
-     - ``clk_fec`` setup, hold
-     - 5.083, 0.011 ns
-     - 5.089, 0.009 ns
+     - registers
+     - 7.280, 0.021
+     - 7.280, 0.021
    * - fast
-     - inputs setup, hold
-     - 5.083, 0.013 ns
-     - 5.089, 0.009 ns
+     - inputs
+     - 5.171, 0.071
+     - 5.171, 0.071
    * - fast
-     - outputs setup, hold
-     - 5.583, 0.137 ns
-     - 5.577, 0.140 ns
+     - outputs
+     - 5.612, 0.139
+     - 5.612, 0.139
 
 Liberty
 ~~~~~~~
@@ -724,10 +787,11 @@ Each Liberty view is written by ``write_timing_model`` in a session with one
 corner and its SPEF, because with several loaded every view takes the slow
 clock-to-output. The SDC's driving cells are left out there, since the model
 would count the clock port's driving cell into every arc. The models carry
-no derate: in run 008 at the slow corner, ``clk_fec`` to ``msc_valid`` is 2.98 ns into
-20 fF in the model, against 2.94 ns timed without derates and 3.25 ns with
-the SDC's. The chip must therefore apply its own OCV and aging derates to the
-block as to any cell.
+no derate. In run 016 at the slow corner, ``clk_fec`` to a rising
+``msc_valid`` into 20 fF is 2.799 ns in the model (timed by ``sta`` on a
+wrapper, ``records/views_slow.txt``), against 2.750 ns timed on the database
+without derates and 3.048 ns with the SDC's. The chip must therefore apply its
+own OCV and aging derates to the block as to any cell.
 
 Stages
 ------
@@ -764,10 +828,17 @@ Stages
    * - ``7_1_groute``
      - ``flow/groute.tcl``
      - ``7_1_groute.odb``, ``reports/7_1_*.txt``
+   * - ``7_2_trunks``
+     - ``flow/route_trunks.py``, ``flow/trunks.py`` (Python on OpenDB)
+     - ``7_2_trunks.odb``, ``reports/7_2_trunks_*``
    * - ``7_route``
-     - ``flow/route.tcl``, ``flow/route_opens.py`` (Python on OpenDB)
+     - ``flow/route.py``, ``flow/route_opens.py`` (Python on OpenDB)
      - ``7_route.odb`` (``7_route_open.odb`` where a net is open),
-       ``reports/7_2_*``
+       ``reports/7_route_*``
+   * - ``7_3_eco``
+     - ``flow/eco.py`` (Python on OpenDB), ``flow/eco_extract.tcl``
+     - ``7_3_eco.odb`` (``7_3_eco_open.odb`` where a net is open),
+       ``eco/7_route_CORNER.spef``, ``reports/7_3_eco_*``
    * - ``8_final``
      - ``flow/final.tcl``, ``flow/report.tcl``, ``flow/gds.py`` and
        ``flow/final_image.py`` (KLayout)
@@ -802,7 +873,7 @@ ideal clocks, the worst paths and the utilization over the L.
    * - target
      - does
    * - ``synth``, ``floorplan``, ``macros``, ``pdn``, ``place``, ``scan``,
-       ``cts``, ``groute``, ``route``, ``final``, ``views``
+       ``cts``, ``groute``, ``trunks``, ``route``, ``eco``, ``final``, ``views``
      - the flow up to that stage
    * - ``signoff``
      - the flow to the views, then ``signoff run`` in both modes with all
@@ -831,8 +902,9 @@ ideal clocks, the worst paths and the utilization over the L.
    * - ``records``
      - the closure record of the final stage in ``records/``: clock trees at
        each corner, worst paths with what limits them, pins with their
-       budgets, hold buffers, and area, power and drop from the sign-off
-       run's report. It builds nothing.
+       budgets, hold buffers, area, power and drop from the sign-off run's
+       report, and the shipped SDC and Liberty views against the final
+       database. It builds nothing.
    * - ``records-negative``
      - each record script on a bad input, which it must refuse
    * - ``test``, ``model``

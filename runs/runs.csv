@@ -14,3 +14,9 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 013-trunk-rule-and-rounds,2026-12-26,7eb5a52,7_2_trunks,clk_fec,n/a,n/a,n/a,0,n/a,n/a,n/a,trial C: trunks alone in rounds with earlier rounds held; rounds 0 to 4 of 7; round 5 stopped at 24 violations after 30 min; trunk width 32 and layer 52 of 967 with 4 unrouted; no timing
 014-release-1.1,2026-12-26,46f3fd0,7_1_groute,clk_fec,1.172,0.000,0.050,0,n/a,n/a,n/a,after slew and timing repair on global-route parasitics; hold at the fast corner; notch rows on the row grid; trunk rule on Metal2 to Metal5
 014-release-1.1,2026-12-26,46f3fd0,6_final,clk_fec,0.734,0.000,0.010,0,0,1165418,0.519,make signoff from an empty build folder; SIGNOFF PASS from the command; own checks pass but the trunk report (layer 507 and width 88 of 981)
+015-tree-spacing-and-trunk-rounds,2026-12-26,b00ea27,6_cts,clk_fec,0.983,0.000,0.031,n/a,n/a,n/a,n/a,tree cells spaced on run 014's 5_scan.odb; placement parasitics; slow corner setup and hold; no touching pin windows of two trunk nets of one tree-level parity (434 in run 014)
+015-tree-spacing-and-trunk-rounds,2026-12-26,b00ea27,7_1_groute,clk_fec,1.125,0.000,0.050,0,n/a,n/a,n/a,after slew and timing repair on global-route parasitics; hold at the fast corner
+015-tree-spacing-and-trunk-rounds,2026-12-26,working tree before 8d2e4ef,7_route,clk_fec,n/a,n/a,n/a,0,0,n/a,n/a,detailed router alone; trunks in two rounds by tree level then the other nets around them: 0 violations and no open net; trunk width 0 and layer 5 of 981; the trunk stage with its diode round and last round passes the trunk report
+016-release-1.2,2026-12-26,8d2e4ef,7_1_groute,clk_fec,1.125,0.000,0.050,0,n/a,n/a,n/a,after slew and timing repair on global-route parasitics; hold at the fast corner; tree cells spaced
+016-release-1.2,2026-12-26,8d2e4ef,7_route,clk_fec,n/a,n/a,n/a,0,0,n/a,n/a,trunk stage in four rounds then the other nets around the held trunks; no open net; first sign-off missed hold at the fast corner by 9 ps on one scan hop
+016-release-1.2,2026-12-26,2942db6,6_final,clk_fec,0.847,0.000,0.021,0,0,1166507,0.519,hold ECO of 53 delay cells; make signoff from an empty build folder; SIGNOFF PASS from the command; every own check passes with the trunk report at width 0 and layer 0 of 981

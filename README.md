@@ -12,29 +12,29 @@ RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
 
 ![routed layout](runs/baguala_fec_final.png)
 
-Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 014's
+Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 016's
 GDS, the released layout, drawn by `flow/final_image.py`. The grey boxes are
 the SRAMs.
 
-This is **release 1.1**. Its figures come from run 014, made at commit
-46f3fd0 at 4 threads in a build folder that started empty, with the frozen
-RTL of commit 26f4175 and the frozen outline. The stages up to global routing
-ran first, from a working tree whose stage inputs hash equal to that
-commit's, and `make views` and `make signoff` then built the rest in a clean
-clone of the commit. Since release 1.0 the
-trunk rule doubles width and spacing on Metal2 to Metal5, the core edge under
-the notch sits on a row boundary (the VSS fix of run 009), the route stage
-fails on an open net, and the trunk report gives width and layer as two
-results.
+This is **release 1.2**. Its figures come from run 016, made at commit
+2942db6 at 4 threads (the detailed router at 8) in a build folder that
+started empty, with the frozen RTL of commit 26f4175 and the frozen outline.
+The stages up to global routing ran first, from a working tree whose stage
+inputs hash equal to that commit's. The trunk and route stages ran in a clean
+clone of commit 8d2e4ef, whose inputs to them are the same. A first sign-off
+there missed hold by 9 ps, and the hold ECO stage, the final stage, the views
+and `make signoff` then ran in a clean clone of 2942db6. Since release 1.1 the clock
+tree stage spaces the cells on trunk nets so that no two trunk nets of one
+tree-level parity have touching pin windows, the trunks are routed alone in
+rounds by tree level before every other net and held while the rest is
+routed, and a hold ECO on extracted parasitics follows detailed routing.
 
-The block is **not signed off**. The sign-off command gives SIGNOFF PASS on
-it (29 checks passed; lock is checked in the project's own tree), and every
-check of the project's own passes except the trunk report. Of 981 clock
-trunk nets, all on the double-width rule, 507 carry Metal2 or Metal3 wire
-more than 1.68 um (the pin-access window derived from the kit) from a pin of
-the net, 46 of them more than 10 um, and 88 have default-width pin-access
-pieces outside that window. Five remedies for the layer were tried and
-missed (runs 010, 011 and 013), and the item stands in `signoff/pending`.
+The block is **signed off**. The sign-off command gives SIGNOFF PASS on it
+(29 checks passed; lock is checked in the project's own tree), every check of
+the project's own passes, and `signoff run --release` passes as recorded in
+`runs/016-release-1.2.rst`. The trunk report shows every one of the 981 clock
+trunk nets on the double-width rule and on Metal4 and Metal5 outside its
+1.68 um pin windows.
 
 ## Targets
 
@@ -43,17 +43,17 @@ Figures name the run that made them (records in `runs/`, table in
 testbench's `workload` run in sign-off's bench check. The block has one
 level, so its flat timing is the level's own.
 
-| target | specification | measured (run 014, release 1.1, on extracted parasitics) | status |
+| target | specification | measured (run 016, release 1.2, on extracted parasitics) | status |
 |---|---|---|---|
-| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.734 ns in `func`, +20.602 ns in `shift` | met |
-| hold | 50 ps uncertainty, fast corner too | +0.067 ns slow, +0.010 ns fast | met |
+| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.847 ns in `func`, +20.654 ns in `shift` | met |
+| hold | 50 ps uncertainty, fast corner too | +0.155 ns slow, +0.021 ns fast | met |
 | decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench) | met in simulation |
 | size | about 32,000 instances | 32,027 cells at synthesis, `ACS_UNITS` = 16 | met |
 | utilization over the L | 52% at the floorplan | 51.91% | met |
-| max transition, data | 1.2 ns | no pin over at any corner | met |
-| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.240 ns worst tree pin at slow (own check); no register clock pin over 150 ps | met |
-| clock trunks | Metal4/Metal5, double width, none on default rules | all 981 on the double-width rule; layer: 507 with Metal2/Metal3 more than 1.68 um from a pin, 46 more than 10 um (up to 36.4 um of it on one net); width: 88 with default-width pin-access pieces outside the window | open |
-| static IR drop | 3% per rail | 0.070% VSS, 0.109% VDD | met |
+| max transition, data | 1.2 ns | no pin over at any corner, worst 1.07 ns at slow | met |
+| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.242 ns worst tree pin at slow (own check); 32 ps worst register clock pin at typical | met |
+| clock trunks | Metal4/Metal5, double width, none on default rules | all 981 on the double-width rule; none with wire below double width or off Metal4/Metal5 outside its 1.68 um pin windows (trunk report) | met |
+| static IR drop | 3% per rail | 0.077% VSS, 0.135% VDD | met |
 | port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check | met |
 | DRC, LVS | kit's deck, no waiver | both pass | met |
 | TopMetal2 | left to the chip | no shape (own check) | met |
@@ -97,11 +97,13 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
     make model       # the model's self-test
     make cases       # regenerate tests/cases from the model
     make place       # synthesis to detailed placement under build/
+    make route       # on to the trunk stage and detailed routing
     make views       # hand-off views of the final database, checked
     make views-commit         # views/ of the repository from the build
     make check-own-negative   # every own check on its bad input
-    make records     # clock trees, worst paths, pins, area and power of
-                     # the final stage, in build/baguala_fec/records
+    make records     # clock trees, worst paths, pins, area, power and the
+                     # shipped views of the final stage, in
+                     # build/baguala_fec/records
     make records-negative     # every record script on its bad input
 
 `.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
@@ -114,10 +116,10 @@ figures from it.
 
 ## Open items
 
-The checks that CI runs all pass. What is open stands in `signoff/pending`
-with its figure: the trunk report. Its cause and the remedies that missed are
-in `runs/010-trunk-routing.rst`, `runs/011-closure.rst` and
-`runs/013-trunk-rule-and-rounds.rst`. After the freeze an RTL change needs a
-reason from a report, a review or a failing test. Known weaknesses of the
-design are listed in the specification, and the open points of verification
-in `doc/verification.rst`.
+Nothing stands in `signoff/pending`. The checks that CI runs all pass. The
+trunk work that led here is recorded in `runs/010-trunk-routing.rst`,
+`runs/011-closure.rst`, `runs/013-trunk-rule-and-rounds.rst` and
+`runs/015-tree-spacing-and-trunk-rounds.rst`. After the freeze an RTL change
+needs a reason from a report, a review or a failing test. Known weaknesses of
+the design are listed in the specification, and the open points of
+verification in `doc/verification.rst`.
