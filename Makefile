@@ -176,6 +176,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/final_image.py
 	$(RUN) $(KLAYOUT) -zz -r flow/final_image.py -rd gds=$(BUILD)/6_final.gds -rd out=$@
 
+# clock network power estimate of a stage, with placement parasitics and the bench's clock gate activity
+clock-power-%: FORCE
+	@test -f $(BUILD)/$*.odb || { echo "clock-power: $(BUILD)/$*.odb is missing"; exit 1; }
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	STAGE_DB=$(BUILD)/$*.odb OUT=$(BUILD)/reports/tree_power_$*.tsv $(OPENROAD_RUN) flow/clock_power_estimate.tcl 2>&1 | tee $(LOGS)/clock_power_$*.log
+	$(RUN) $(OPENROAD) -no_splash -python -exit flow/clock_power.py $(BUILD)/$*.odb $(BUILD)/reports/tree_power_$*.tsv \
+	  $(BUILD)/reports/clock_power_$*.txt 2>&1 | tee -a $(LOGS)/clock_power_$*.log
+
 # hand-off views
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
@@ -187,7 +195,7 @@ VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/kit.tcl flow/timing.tcl $
 
 # the ring register map that the testbench and the model read
 RING_MAP ?= doc/ring_map.csv
-VIEW_FILES += $(VIEWS)/ring_map.csv
+VIEW_FILES += $(VIEWS)/ring_map.csv $(VIEWS)/scan_chains.txt
 
 views: $(VIEW_FILES)
 	$(MAKE) --no-print-directory check-abstract check-views-sdc
@@ -221,6 +229,10 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 $(VIEWS)/ring_map.csv: $(RING_MAP)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/scan_chains.txt: $(BUILD)/scan_chains.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 

@@ -5,6 +5,9 @@ RECORD_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 RECORD_REPAIR_LOGS ?= $(LOGS)/6_cts.log $(LOGS)/7_1_groute.log $(LOGS)/7_3_eco.log
 export RECORD_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN)"))["clocks"]))' 2>/dev/null)
 RECORD_AREA_POWER = $(RUN) $(OPENROAD) -no_splash -python -exit flow/record_area_power.py
+# power of each instance, as the sign-off run computed it
+RECORD_SIGNOFF_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+RECORD_CLOCK_POWER = $(RUN) $(OPENROAD) -no_splash -python -exit flow/clock_power.py
 
 .PHONY: records records-negative
 
@@ -24,6 +27,7 @@ records:
 	  CORNER=$$corner MODE=func $(OPENROAD_RUN) flow/record_views.tcl 2>&1 | tee $(LOGS)/record_views_$$corner.log; \
 	done
 	$(RECORD_AREA_POWER) $(BUILD)/6_final.odb $(RECORD_SIGNOFF_REPORT) $(RECORD_OUT)/area_power.txt $(RECORD_REPAIR_LOGS) 2>&1 | tee $(LOGS)/record_area_power.log
+	$(RECORD_CLOCK_POWER) $(BUILD)/6_final.odb $(RECORD_SIGNOFF_INSTANCES) $(RECORD_OUT)/clock_power.txt 2>&1 | tee $(LOGS)/record_clock_power.log
 
 # each record script on a bad input must fail, and fail on the fault that the input holds
 define record_fails
@@ -45,5 +49,6 @@ records-negative:
 	$(call record_fails,record_pins,has no clock or budget,BUILD=$(RECORD_NEGATIVE) RECORD_CLOCKS=clk_fec CORNER=slow MODE=shift SDC=$(CHECK_CASES)/checks_block_shift.sdc $(OPENROAD_RUN) flow/record_pins.tcl)
 	$(call record_fails,record_area_power_log,has no hold repair line,$(RECORD_AREA_POWER) $(RECORD_NEGATIVE)/6_final.odb $(RECORD_CASES)/report_without_power.json $(RECORD_NEGATIVE)/area_power.txt $(RECORD_NEGATIVE)/load.log)
 	$(call record_fails,record_area_power_report,has no item total under the check power,$(RECORD_AREA_POWER) $(RECORD_NEGATIVE)/6_final.odb $(RECORD_CASES)/report_without_power.json $(RECORD_NEGATIVE)/area_power.txt $(RECORD_CASES)/repair_without_hold.log)
+	$(call record_fails,record_clock_power,tree cells have no row,$(RECORD_CLOCK_POWER) $(RECORD_NEGATIVE)/6_final.odb $(RECORD_CASES)/power_without_tree.tsv $(RECORD_NEGATIVE)/clock_power.txt)
 	$(call record_fails,record_views,has no path from clk_fec to a rise at msc_valid,BUILD=$(RECORD_NEGATIVE) MODEL=$(RECORD_CASES)/model_without_msc_valid_arc.lib $(RUN) sta -no_init -exit flow/record_views.tcl)
 	@echo "records-negative: every record script fails on its bad input"
