@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 puts "[llength $srams] SRAMs held off the tree"
 
 # tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -204,6 +204,59 @@ foreach entry [clock_tree_nets] {
 puts "$moved leaf buffers moved to their registers"
 puts "$spread parts of spread leaves hung on buffers of their own"
 puts "$mixed mixed clock nets split, $wide groups hung under nets over the fanout limit, $dropped dummy loads dropped"
+
+# Tree cells sized to their loads
+# Every tree buffer starts at the smallest size and steps up while its output is over its net's design slew at the
+# slow corner, less the aging derate. The builder's dummy loads stay at the smallest size.
+set trunk_net {}
+foreach entry [clock_tree_nets] {
+  dict set trunk_net [[lindex $entry 0] getId] [lindex $entry 1]
+}
+set sized {}
+set smallest [[ord::get_db] findMaster [lindex $cts_size_cells 0]]
+foreach entry [clock_tree_nets] {
+  lassign $entry net trunk registers tree idle
+  foreach iterm [concat $tree $idle] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $cts_size_cells} {
+      continue
+    }
+    set onward [[$inst findITerm X] getNet]
+    if {$onward eq "NULL" || ![dict exists $trunk_net [$onward getId]]} {
+      set kind dummy
+    } else {
+      set kind [expr {[dict get $trunk_net [$onward getId]] ? "trunk" : "leaf"}]
+    }
+    $inst swapMaster $smallest
+    lappend sized $inst $kind
+  }
+}
+for {set round 0} {$round < 2 * [llength $cts_size_cells]} {incr round} {
+  estimate_parasitics -placement
+  set raised 0
+  foreach {inst kind} $sized {
+    if {$kind eq "dummy"} {
+      continue
+    }
+    set slew [get_property [iterm_pin [$inst findITerm X]] slew_max]
+    set size [lsearch -exact $cts_size_cells [[$inst getMaster] getName]]
+    if {$slew > [dict get $cts_design_slew $kind] / $aging_derate && $size < [llength $cts_size_cells] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $cts_size_cells [expr {$size + 1}]]]
+      incr raised
+    }
+  }
+  puts "tree sizing round $round: $raised cells one size up"
+  if {!$raised} {
+    break
+  }
+}
+set sizes {}
+foreach {inst kind} $sized {
+  dict incr sizes "$kind [[$inst getMaster] getName]"
+}
+dict for {key count} $sizes {
+  puts "tree cells $key: $count"
+}
 detailed_placement
 estimate_parasitics -placement
 

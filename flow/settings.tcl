@@ -110,9 +110,11 @@ set scan_pair_reach 50.0
 # clock tree: IHP's Liberty limits every output to a fanout of 8, the tree's too
 set buffer_port_cell {sg13g2_buf_2}
 set scan_out_ports scan_out*
+# the builder's cells, which the sizing after it takes down to each net's load
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_split_buffer sg13g2_buf_16
+set cts_sink_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
@@ -120,11 +122,29 @@ set cts_buffer_distance 300
 set cts_leaf_span 100
 # farthest a leaf buffer may stand from the centre of its registers, in um
 set cts_leaf_reach 100
+# Tree cell sizes: each tree buffer takes the smallest of these cells that keeps its net within the design slew at
+# the slow corner, less the aging derate (ns). The rule is derived in the implementation document.
+set cts_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_design_slew {leaf 0.2 trunk 0.15 tap 0.3}
+# as the SDC's late cell derate
+set aging_derate 1.06
+
+# loads of the derivation in flow/tree_sizing.py: leaf wire at the 99th percentile of run 016, extracted wire
+# capacitance of trunks and leaves at the slow corner in run 016 (pF/um)
+set cts_register_clock_pin {sg13g2_sdfrbpq_1 CLK}
+set cts_leaf_wire 240
+set cts_trunk_fanout 8
+set cts_root_wire 300
+set cts_trunk_wire_capacitance 1.2e-4
+set cts_leaf_wire_capacitance 1.72e-4
+set sram_clock_pin_capacitance 0.0038
+set clock_gate_cell sg13g2_slgcp_1
+
 # SRAM inputs need up to 1.0 ns of hold at the slow corner, so their clock pins are tapped this far ahead of their registers
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.8
-set sram_tap_buffer sg13g2_buf_16
-set sram_tap_stage_delay 0.2
+set sram_tap_buffer sg13g2_buf_2
+set sram_tap_stage_delay 0.3
 set sram_tap_stage_length 400
 set sram_tap_stages_max 8
 set sram_tap_tries 5

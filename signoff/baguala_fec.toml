@@ -15,6 +15,11 @@ built = "build/baguala_fec/views/baguala_fec.lef"
 committed = "views/baguala_fec_*.lib"
 built = "build/baguala_fec/views/baguala_fec_*.lib"
 
+# clock network power recovery of release 1.3, on the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 19.5
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
