@@ -387,7 +387,8 @@ Clock trees
 (the kit has no buffers made for clocks), ``sg13g2_buf_16`` at the root,
 leaf clusters of at most 8 registers within 60 um, and buffers at most
 300 um apart. IHP's Liberty limits every output to a fanout of 8, the tree's
-too, so these settings are given to ``clock_tree_synthesis`` as flags.
+too, so these settings are given to ``clock_tree_synthesis`` as flags. The
+cells are sized to their loads afterwards (see Tree cell sizes).
 
 .. list-table:: Tree settings, first tree on this netlist, slow corner
    :header-rows: 1
@@ -418,6 +419,172 @@ added to a net already at the fanout limit is removed. Every clock net is
 then a trunk, which drives tree cells only, or a leaf, which drives register
 or macro clock pins only.
 
+Tree cell sizes
+~~~~~~~~~~~~~~~
+
+The builder picks ``sg13g2_buf_16`` for nearly every tree cell, although a
+leaf drives at most 8 register clock pins of 2.75 fF and about 90 um of wire,
+and a trunk drives up to 8 tree cells. In release 1.2 those cells took
+15.1 of the block's 25.1 mW (run 016). After the builder and the mended
+faults, every tree buffer is therefore sized to its net. It starts as
+``sg13g2_buf_2`` and steps up one size while its output slew at the slow
+corner, on placement parasitics, exceeds its net's design slew divided by the
+aging derate of 1.06. The rounds repeat until no cell changes (three in run
+017). The builder's dummy loads stay at the smallest size.
+
+.. list-table:: Design slews at the slow corner
+   :header-rows: 1
+
+   * - net
+     - design slew
+     - reason
+   * - leaf
+     - 0.2 ns
+     - sign-off allows 150 ps at register clock pins at the typical corner,
+       where these buffers switch about 1.5 times faster
+   * - trunk (root, branch, split and repeater)
+     - 0.15 ns
+     - a cell's delay then varies little with its load, so the balance that
+       the builder struck with ``sg13g2_buf_16`` survives the sizing
+   * - SRAM tap chain
+     - 0.3 ns
+     - a chain's delay is measured and tuned, and the SRAM clock pins allow
+       0.595 ns
+
+``flow/tree_sizing.py`` derives the rule from the kit's slow Liberty. For
+each buffer it finds the largest load that keeps the output within each
+design slew over the derate, with the trunk's design slew at the input. Wire
+capacitance per um is that extracted in run 016 at the slow corner:
+0.120 fF/um on the double-width trunks and 0.172 fF/um on leaves. Trunks are
+lower per um because they run on Metal4 and Metal5 at double spacing.
+
+.. list-table:: Largest load at the slow corner, and energy per transition at the typical corner
+   :header-rows: 1
+
+   * - cell
+     - input
+     - leaf (0.2 ns)
+     - trunk (0.15 ns)
+     - tap (0.3 ns)
+     - energy
+   * - ``sg13g2_buf_2``
+     - 2.45 fF
+     - 55.7 fF
+     - 40.0 fF
+     - 86.1 fF
+     - 0.010 pJ
+   * - ``sg13g2_buf_4``
+     - 3.46 fF
+     - 108.3 fF
+     - 76.2 fF
+     - 169.8 fF
+     - 0.018 pJ
+   * - ``sg13g2_buf_8``
+     - 8.00 fF
+     - 221.6 fF
+     - 158.5 fF
+     - 343.4 fF
+     - 0.037 pJ
+   * - ``sg13g2_buf_16``
+     - 15.92 fF
+     - 440.6 fF
+     - 314.6 fF
+     - 684.0 fF
+     - 0.072 pJ
+
+A full leaf (8 registers and 240 um of wire, the 99th percentile of run 016)
+loads its buffer with 63 fF and needs ``sg13g2_buf_4``. The median leaf
+(about 5 registers and 81 um) needs only ``sg13g2_buf_2``. A trunk with
+300 um of wire between buffers and 8 loads of ``sg13g2_buf_4`` comes to
+64 fF and needs ``sg13g2_buf_4``, and the root likewise. A repeater of one
+load drives 600 um of trunk wire as ``sg13g2_buf_4`` and 310 um as
+``sg13g2_buf_2`` within 0.15 ns, so the builder's 300 um between buffers
+holds with either. A tap stage of 400 um feeding one SRAM's two clock pins
+comes to 56 fF, within ``sg13g2_buf_2`` at 0.3 ns. The clock gate
+``sg13g2_slgcp_1`` has no larger size with a test enable and drives 19.7 fF
+within 0.15 ns; the builder hangs one or two buffers on each gate, and the
+gate outputs stayed within 0.10 ns in run 017.
+
+The derivation takes the largest load of each kind, while the stage takes
+each net's own load, so most nets end one size below the table. In run 017
+the leaves came out as 1,909 ``sg13g2_buf_2`` and 16 ``sg13g2_buf_4``, and
+the trunk cells as 432 ``sg13g2_buf_2``, 266 ``sg13g2_buf_4``, 92
+``sg13g2_buf_8`` and 5 ``sg13g2_buf_16``. The sizing runs before the SRAM
+taps and the tree-cell spacing, so that both work with the final cell
+outlines, and it is not repeated after the spacing, which moved 787 cells in
+run 017. Some trunk nets end the stage above their design slew, the worst at
+0.187 ns at the slow corner, against 0.6 ns allowed.
+
+A 0.3 ns design slew on trunks (trial B of run 017) saved another 0.46 mW,
+but the slower cells spread the ``clk_fec`` register arrivals over 1.46 ns
+against 1.01 ns at 0.15 ns, setup after the tree fell from +0.867 to
++0.650 ns, and the tree stage added 2,029 hold buffers against 1,750.
+
+Clock network power
+~~~~~~~~~~~~~~~~~~~
+
+``make clock-power-STAGE`` estimates the clock network power of a stage's
+database (``6_cts`` or ``7_1_groute``) at the typical corner, and
+``flow/clock_power.py`` groups it by kind of tree cell, by cell and by tree
+level. The estimate uses placement parasitics. Every pin of a tree net takes
+the activity of the net's source: the clock port's, or the clock gate
+output's from ``flow/clock_activity.tsv``. That table holds the activity of
+the three clock ports and the 163 gate outputs in the sign-off run of run
+016, where the bench's ``workload`` run drove the final netlist.
+``flow/clock_gate_activity.py`` writes it from a sign-off run's activity
+file. Gate names come from synthesis, so the table holds as long as the RTL
+is frozen. ``make records`` groups the sign-off run's own power of each
+instance the same way.
+
+On run 016's clock tree stage the estimate gave 15.73 mW, against 15.125 mW
+in sign-off on the final database, 4.0% high. The trunks read 0.35 mW high
+on placement parasitics, and the gates 0.15 mW, since their internal power
+also follows their enable pins, which keep the timer's default activity in
+the estimate.
+
+.. list-table:: Clock network power in run 016, sign-off, by kind of tree cell
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - internal
+     - switching
+     - total
+   * - leaf buffers (``sg13g2_buf_16``)
+     - 1,925
+     - 5.461 mW
+     - 1.965 mW
+     - 7.428 mW
+   * - trunk buffers (``sg13g2_buf_16``)
+     - 707
+     - 3.543 mW
+     - 2.803 mW
+     - 6.347 mW
+   * - SRAM taps (``sg13g2_buf_16``)
+     - 29
+     - 0.369 mW
+     - 0.148 mW
+     - 0.517 mW
+   * - dummy loads (buffers and inverters)
+     - 417
+     - 0.535 mW
+     - 0
+     - 0.535 mW
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 163
+     - 0.209 mW
+     - 0.001 mW
+     - 0.210 mW
+   * - root and split buffers (``sg13g2_buf_16``)
+     - 88
+     - 0.043 mW
+     - 0.044 mW
+     - 0.088 mW
+
+A buffer's switching power is that of the net it drives, register clock
+pins included. Levels 15 and 16 of ``clk_fec``, the leaves of the ungated
+registers and the buffers above them, took 9.3 mW of the 15.1.
+
 SRAM clocks
 ~~~~~~~~~~~
 
@@ -425,7 +592,7 @@ The SRAM inputs need 0.85 to 1.0 ns of hold at the slow corner, so every
 SRAM clock pin is clocked 0.8 ns ahead of the mean of its interface registers
 (those wired straight to its pins). The SRAM clock pins are taken off the net
 before the tree is built, and hung afterwards on a chain of
-``sg13g2_buf_16`` from an earlier point of the ungated ``clk_fec`` tree. For
+``sg13g2_buf_2`` from an earlier point of the ungated ``clk_fec`` tree. For
 each macro the stage tries tree pins that can take one more load and a number
 of stages (at least one for every 400 um), estimates the arrival at the macro
 from the pin's arrival and the stage delay, builds the chain and measures

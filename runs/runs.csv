@@ -20,3 +20,8 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 016-release-1.2,2026-12-26,8d2e4ef,7_1_groute,clk_fec,1.125,0.000,0.050,0,n/a,n/a,n/a,after slew and timing repair on global-route parasitics; hold at the fast corner; tree cells spaced
 016-release-1.2,2026-12-26,8d2e4ef,7_route,clk_fec,n/a,n/a,n/a,0,0,n/a,n/a,trunk stage in four rounds then the other nets around the held trunks; no open net; first sign-off missed hold at the fast corner by 9 ps on one scan hop
 016-release-1.2,2026-12-26,2942db6,6_final,clk_fec,0.847,0.000,0.021,0,0,1166507,0.519,hold ECO of 53 delay cells; make signoff from an empty build folder; SIGNOFF PASS from the command; every own check passes with the trunk report at width 0 and layer 0 of 981
+017-tree-cell-sizes,2026-12-26,aeb4265,6_cts,clk_fec,0.498,0.000,0.021,n/a,n/a,n/a,n/a,trial A: builder given sg13g2_buf_2 to _8; tree buffers sized to 0.2 ns leaves and 0.3 ns trunks; clock network estimate 5.70 mW; 1889 hold buffers
+017-tree-cell-sizes,2026-12-26,aeb4265,6_cts,clk_fec,0.650,0.000,0.022,n/a,n/a,n/a,n/a,trial B: builder as in release 1.2; sized to 0.2 ns leaves and 0.3 ns trunks; clock network estimate 5.69 mW; clk_fec skew 1.46 ns; 2029 hold buffers
+017-tree-cell-sizes,2026-12-26,aeb4265,7_1_groute,clk_fec,0.723,0.000,-0.025,0,n/a,n/a,n/a,trial B: after repair on global-route parasitics; 3 hold misses at the fast corner
+017-tree-cell-sizes,2026-12-26,aeb4265,6_cts,clk_fec,0.867,0.000,0.028,n/a,n/a,n/a,n/a,trial C: sized to 0.2 ns leaves and 0.15 ns trunks; clock network estimate 6.15 mW; clk_fec skew 1.01 ns; 1750 hold buffers; kept
+017-tree-cell-sizes,2026-12-26,aeb4265,7_1_groute,clk_fec,0.955,0.000,0.047,0,n/a,n/a,n/a,trial C: after repair on global-route parasitics; hold at the fast corner; 393 hold buffers
