@@ -206,14 +206,13 @@ puts "$spread parts of spread leaves hung on buffers of their own"
 puts "$mixed mixed clock nets split, $wide groups hung under nets over the fanout limit, $dropped dummy loads dropped"
 
 # Tree cells sized to their loads
-# Every tree buffer starts at the smallest size and steps up while its output is over its net's design slew at the
-# slow corner, less the aging derate. The builder's dummy loads stay at the smallest size.
+# Every tree buffer starts at the smallest size of its kind and steps up while its output is over its net's design
+# slew at the slow corner, less the aging derate. The builder's dummy loads stay at the smallest size.
 set trunk_net {}
 foreach entry [clock_tree_nets] {
   dict set trunk_net [[lindex $entry 0] getId] [lindex $entry 1]
 }
 set sized {}
-set smallest [[ord::get_db] findMaster [lindex $cts_size_cells 0]]
 foreach entry [clock_tree_nets] {
   lassign $entry net trunk registers tree idle
   foreach iterm [concat $tree $idle] {
@@ -227,7 +226,7 @@ foreach entry [clock_tree_nets] {
     } else {
       set kind [expr {[dict get $trunk_net [$onward getId]] ? "trunk" : "leaf"}]
     }
-    $inst swapMaster $smallest
+    $inst swapMaster [[ord::get_db] findMaster [dict get $cts_smallest_cell $kind]]
     lappend sized $inst $kind
   }
 }
@@ -240,6 +239,9 @@ for {set round 0} {$round < 2 * [llength $cts_size_cells]} {incr round} {
     }
     set slew [get_property [iterm_pin [$inst findITerm X]] slew_max]
     set size [lsearch -exact $cts_size_cells [[$inst getMaster] getName]]
+    if {$size < 0} {
+      error "tree cell [$inst getName] is [[$inst getMaster] getName], which is not among the sizes"
+    }
     if {$slew > [dict get $cts_design_slew $kind] / $aging_derate && $size < [llength $cts_size_cells] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $cts_size_cells [expr {$size + 1}]]]
       incr raised

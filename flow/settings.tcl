@@ -126,6 +126,10 @@ set cts_leaf_reach 100
 # the slow corner, less the aging derate (ns). The rule is derived in the implementation document.
 set cts_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_design_slew {leaf 0.2 trunk 0.15 tap 0.3}
+# A leaf buffer's input is a held trunk with a doubled keep-out. The output pin of sg13g2_buf_2 lies 0.52 um from
+# its input and the router could not reach it, so cells that drive a leaf net start at sg13g2_buf_4, whose output
+# can be reached 1.7 um from its input.
+set cts_smallest_cell {leaf sg13g2_buf_4 trunk sg13g2_buf_2 dummy sg13g2_buf_2}
 # as the SDC's late cell derate
 set aging_derate 1.06
 
@@ -143,7 +147,7 @@ set clock_gate_cell sg13g2_slgcp_1
 # SRAM inputs need up to 1.0 ns of hold at the slow corner, so their clock pins are tapped this far ahead of their registers
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.8
-set sram_tap_buffer sg13g2_buf_2
+set sram_tap_buffer sg13g2_buf_4
 set sram_tap_stage_delay 0.3
 set sram_tap_stage_length 400
 set sram_tap_stages_max 8
