@@ -426,11 +426,19 @@ The builder picks ``sg13g2_buf_16`` for nearly every tree cell, although a
 leaf drives at most 8 register clock pins of 2.75 fF and about 90 um of wire,
 and a trunk drives up to 8 tree cells. In release 1.2 those cells took
 15.1 of the block's 25.1 mW (run 016). After the builder and the mended
-faults, every tree buffer is therefore sized to its net. It starts as
-``sg13g2_buf_2`` and steps up one size while its output slew at the slow
-corner, on placement parasitics, exceeds its net's design slew divided by the
-aging derate of 1.06. The rounds repeat until no cell changes (three in run
-017). The builder's dummy loads stay at the smallest size.
+faults, every tree buffer is therefore sized to its net. It starts at the
+smallest size of its kind and steps up one size while its output slew at the
+slow corner, on placement parasitics, exceeds its net's design slew divided
+by the aging derate of 1.06. The rounds repeat until no cell changes (three in
+run 017). The builder's dummy loads stay at the smallest size.
+
+Trunk cells start at ``sg13g2_buf_2``, but leaf buffers and SRAM tap cells
+start at ``sg13g2_buf_4`` whatever their load. A leaf buffer's input is a
+trunk, routed and held before the leaf with a doubled keep-out. The output pin
+of ``sg13g2_buf_2`` lies 0.52 um from its input pin, within that keep-out, and
+in run 017 the router left two such leaf nets in violation through 50
+iterations. The output of ``sg13g2_buf_4`` can be reached 1.7 um from its
+input.
 
 .. list-table:: Design slews at the slow corner
    :header-rows: 1
@@ -494,22 +502,22 @@ lower per um because they run on Metal4 and Metal5 at double spacing.
 
 A full leaf (8 registers and 240 um of wire, the 99th percentile of run 016)
 loads its buffer with 63 fF and needs ``sg13g2_buf_4``. The median leaf
-(about 5 registers and 81 um) needs only ``sg13g2_buf_2``. A trunk with
+(about 5 registers and 81 um) would need only ``sg13g2_buf_2`` by its load. A trunk with
 300 um of wire between buffers and 8 loads of ``sg13g2_buf_4`` comes to
 64 fF and needs ``sg13g2_buf_4``, and the root likewise. A repeater of one
 load drives 600 um of trunk wire as ``sg13g2_buf_4`` and 310 um as
 ``sg13g2_buf_2`` within 0.15 ns, so the builder's 300 um between buffers
 holds with either. A tap stage of 400 um feeding one SRAM's two clock pins
-comes to 56 fF, within ``sg13g2_buf_2`` at 0.3 ns. The clock gate
+comes to 56 fF, within ``sg13g2_buf_2`` at 0.3 ns, but the last cell of a
+chain drives a leaf, so the chain is built of ``sg13g2_buf_4``. The clock gate
 ``sg13g2_slgcp_1`` has no larger size with a test enable and drives 19.7 fF
 within 0.15 ns; the builder hangs one or two buffers on each gate, and the
 gate outputs stayed within 0.10 ns in run 017.
 
 The derivation takes the largest load of each kind, while the stage takes
-each net's own load, so most nets end one size below the table. In run 017
-the leaves came out as 1,909 ``sg13g2_buf_2`` and 16 ``sg13g2_buf_4``, and
-the trunk cells as 432 ``sg13g2_buf_2``, 266 ``sg13g2_buf_4``, 92
-``sg13g2_buf_8`` and 5 ``sg13g2_buf_16``. The sizing runs before the SRAM
+each net's own load, so most trunk nets end one size below the table. In
+trial C of run 017 the trunk cells came out as 432 ``sg13g2_buf_2``, 266
+``sg13g2_buf_4``, 92 ``sg13g2_buf_8`` and 5 ``sg13g2_buf_16``. The sizing runs before the SRAM
 taps and the tree-cell spacing, so that both work with the final cell
 outlines, and it is not repeated after the spacing, which moved 787 cells in
 run 017. Some trunk nets end the stage above their design slew, the worst at
@@ -592,7 +600,7 @@ The SRAM inputs need 0.85 to 1.0 ns of hold at the slow corner, so every
 SRAM clock pin is clocked 0.8 ns ahead of the mean of its interface registers
 (those wired straight to its pins). The SRAM clock pins are taken off the net
 before the tree is built, and hung afterwards on a chain of
-``sg13g2_buf_2`` from an earlier point of the ungated ``clk_fec`` tree. For
+``sg13g2_buf_4`` from an earlier point of the ungated ``clk_fec`` tree. For
 each macro the stage tries tree pins that can take one more load and a number
 of stages (at least one for every 400 um), estimates the arrival at the macro
 from the pin's arrival and the stage delay, builds the chain and measures

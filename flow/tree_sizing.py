@@ -94,7 +94,8 @@ def largest_load(text, slew_in, slew_out):
 
 names = ["platform_dir", "cts_size_cells", "cts_design_slew", "aging_derate", "cts_register_clock_pin", "cts_cluster_size",
          "cts_leaf_wire", "cts_trunk_wire_capacitance", "cts_leaf_wire_capacitance", "cts_buffer_distance",
-         "cts_trunk_fanout", "cts_root_wire", "sram_clock_pin_capacitance", "sram_tap_stage_length", "clock_gate_cell"]
+         "cts_trunk_fanout", "cts_root_wire", "sram_clock_pin_capacitance", "sram_tap_stage_length", "clock_gate_cell",
+         "cts_smallest_cell"]
 values = settings(names)
 libraries = {corner: Path(values["platform_dir"]) / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in ("slow_1p08V_125C", "typ_1p20V_25C")}
 for path in libraries.values():
@@ -127,6 +128,9 @@ leaf_c = float(values["cts_leaf_wire_capacitance"])
 smallest_input = min(input_cap(cell_text(slow, cell), "A") for cell in cells)
 
 
+smallest = dict(zip(values["cts_smallest_cell"].split()[0::2], values["cts_smallest_cell"].split()[1::2]))
+
+
 def pick(kind, load):
     for cell in cells:
         if capacity[cell][kind] >= load:
@@ -151,7 +155,10 @@ for kind, wire_load in loads.items():
             load = wire_load + fanout * input_cap(cell_text(slow, cell), "A") if cell != "none" else wire_load
             cell = pick(slew_kind, load)
         wire_load = load
-    print(f"{kind:6} load {wire_load * 1e3:7.1f} fF, design slew {design[slew_kind]:.3f} ns: {cell}")
+    # a tap chain ends on a leaf, so its cells start where leaf cells do
+    floor = smallest["leaf" if kind == "tap" else "trunk" if kind == "root" else kind]
+    final = cells[max(cells.index(cell), cells.index(floor))] if cell != "none" else cell
+    print(f"{kind:6} load {wire_load * 1e3:7.1f} fF, design slew {design[slew_kind]:.3f} ns: {cell} by load, smallest of its kind {floor}, so {final}")
 
 # a clock gate's output, which the builder buffers like a trunk
 gate = values["clock_gate_cell"]

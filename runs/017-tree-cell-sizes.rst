@@ -4,8 +4,8 @@ Run 017: clock tree cells sized to their loads
 Run 017 is a set of trials of the clock tree sizing for release 1.3. Each
 trial ran the flow from synthesis in a build folder of its own, at 4 threads,
 from the release 1.2 inputs (commit 8ddd147) with the sizing of commit
-aeb4265 and a settings override. Trials A and B stopped after the clock tree
-stage and B after global routing, and C went on to the hold ECO. Power figures
+aeb4265 and a settings override. Trial A stopped after the clock tree stage,
+B after global routing, and C in the route stage. Power figures
 are from ``make clock-power-STAGE`` (placement parasitics, typical corner,
 clock gate activity of run 016's bench). Clock figures are register clock
 arrivals at the slow corner on placement parasitics, midway between early
@@ -156,5 +156,42 @@ hold buffers at the tree stage, and a B-side hold miss at global route. The
 hold buffers that C adds over run 016 (504 at these two stages) are delay
 cells on data paths and take little power: run 016's 1,692 took 0.004 mW.
 
-Not checked here: routing, extraction and sign-off of the trials, and the
-trunk report. Release 1.3 (run 018) covers them.
+Route of C
+----------
+
+C's trunk stage ended clean (977 trunk nets in four rounds, 0 violations in
+each). The route stage then stopped improving at 7 to 9 violations after
+its 10th iteration and held 8 at the 54th, when it was stopped:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:clknet_leaf_185_clk_fec_regs obstruction:
+   	bbox = (753.7400, 1108.1800) - (753.8000, 1108.3150) on Layer Metal2
+   violation type: Short
+   	srcs: obstruction:  net:clknet_leaf_369_clk_fec_regs
+   	bbox = (2910.3800, 163.1800) - (2910.4400, 163.3150) on Layer Metal2
+   violation type: Short
+   	srcs: net:_18727_ net:net11059
+   	bbox = (2787.2600, 625.2800) - (2787.4600, 625.4200) on Layer Metal2
+
+The first two lie on the output pin of a leaf buffer, ``sg13g2_buf_2``
+(``clkbuf_leaf_185_clk_fec_regs`` at x 752.64 um, the violation 1.10 um into
+the cell). The obstruction is the cell's own input trunk, held with the
+rule's doubled spacing. The cell's output pin ends 0.52 um from its input
+pin, and every way to it passes the trunk's keep-out. ``sg13g2_buf_16`` had
+3 um between them. The third lies on a logic cell's input between two
+diodes on the trunk ``clknet_3_5_0_clk_fec``. C had 16 diodes on trunk nets
+after global routing, where run 016 had 2, since its loads are smaller cells
+with less gate area against the same trunk wire.
+
+Fix (commit 15c83d2): cells that drive a leaf net, the last SRAM tap stage
+among them, start at ``sg13g2_buf_4``, whose output pin can be reached
+1.7 um from its input. Their inputs add about 1.9 pF to the trunks (1,909
+cells at 1.0 fF more each), and their larger gate area should lower the
+antenna ratio of the trunks above them.
+A release run of commit aeb4265 had been started in parallel and was stopped
+in its route stage.
+
+Not checked here: the route of the fixed sizing, extraction and sign-off,
+and the trunk report. Release 1.3 (run 018) covers them.
