@@ -42,6 +42,34 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # antennas, by diodes beside the gates
 repair_antennas [lindex $antenna_cell 0] -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+# A diode on a trunk net is a trunk pin, and a trunk may leave Metal4 within its pins' windows. Such diodes are
+# padded as the tree cells are, so that no other cell's pin lies in their window.
+set block [ord::get_db_block]
+set reach [expr {round($clock_trunk_pin_reach * [$block getDbUnitsPerMicron])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rule [$block findNonDefaultRule $clock_trunk_rule]
+set padded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $antenna_cell 0]} {
+    continue
+  }
+  set iterm [$inst findITerm [lindex $antenna_cell 1]]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getNonDefaultRule] ne $rule} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set left [expr {$reach - ([$pin xMin] - [$box xMin])}]
+  set right [expr {$reach - ([$box xMax] - [$pin xMax])}]
+  dpl::set_padding_inst $inst [expr {$left > 0 ? $left / $site_width + 1 : 0}] [expr {$right > 0 ? $right / $site_width + 1 : 0}]
+  incr padded
+}
+puts "$padded diodes on trunk nets padded"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_1_congestion_diodes.rpt
 check_placement -verbose
 check_antennas -report_file $reports/7_1_antennas.txt
 

@@ -47,6 +47,17 @@ def route_around_trunks(report):
     return violations
 
 
+# The antenna repair legalizes its diodes and takes the wires of every net whose cells it moved. Cells on trunk
+# nets, diodes of the earlier stages among them, are made firm, so that no trunk loses its wire to the repair and
+# goes to the router.
+firmed = 0
+for net in trunks:
+    for iterm in net.getITerms():
+        if iterm.getInst().getPlacementStatus() == "PLACED":
+            iterm.getInst().setPlacementStatus("FIRM")
+            firmed += 1
+print(f"route: {firmed} cells on trunk nets made firm")
+
 violations = route_around_trunks(reports / "7_route_drc.rpt")
 
 # Each round of diodes reroutes only the nets it touched, but still reruns the router's first passes.
