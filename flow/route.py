@@ -4,6 +4,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.environ["FLOW_DIR"])
@@ -60,11 +61,18 @@ print(f"route: {firmed} cells on trunk nets made firm")
 
 violations = route_around_trunks(reports / "7_route_drc.rpt")
 
-# Each round of diodes reroutes only the nets it touched, but still reruns the router's first passes.
+# Each round of diodes reroutes only the nets it touched, but still reruns the router's first passes. The trunks
+# had their diodes in the trunk stage. They are held while the repair runs, since its margin took trunks near the
+# limit and their wires, which the router then drew with shorts at their pins.
 for number in range(int(tcl("set antenna_rounds"))):
     if tcl(f"check_antennas -report_file {reports}/7_route_antennas_{number}.txt") == "0":
         break
+    held, guides, obstructions = trunk_tools.hold(block, trunks, {})
     tcl("repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin")
+    for net, wire in held:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    trunk_tools.release(held, guides, obstructions)
     violations = route_around_trunks(reports / f"7_route_drc_{number}.rpt")
 tcl(f"check_antennas -report_file {reports}/7_route_antennas.txt")
 print(f"route: the router ended with {violations} violations")
