@@ -688,7 +688,12 @@ routing only, and stops on any overflow. It repairs slew and capacitance again o
 margin and with Metal4 and Metal5 taken at Metal3's capacitance
 (0.183 fF/um), then setup and hold on the platform's own values, with incremental routing after each
 legalization, and puts ``sg13g2_antennanp`` diodes beside gates whose nets
-break the antenna rule (five rounds, 30% ratio margin).
+break the antenna rule (five rounds, 30% ratio margin). A diode on a trunk
+net is a trunk pin with a window of its own, so it is padded as the tree
+cells are, and the stage legalizes and routes incrementally once more. In the
+first release 1.3 run, two unpadded diodes on ``clknet_3_5_0_clk_fec`` stood
+either side of a logic cell, whose input pin then lay in the trunk's held
+window, and the route stage ended with that violation.
 
 The trunk stage, ``flow/route_trunks.py``, routes the clock trunks in detail
 before any other net, in four rounds, each in an OpenROAD session of its own.
@@ -714,8 +719,16 @@ loses its wire and is routed with the other nets.
 up to 64 iterations, around the held trunks, whose obstructions on Metal4 and
 Metal5 are grown by the rule's extra spacing. Antennas are checked after it,
 and each of up to three rounds of diodes is followed by another detailed
-route with the trunks held again. A trunk that a diode strips of its wire is
-routed with the other nets, and the stage lists it. Nothing is routed above
+route with the trunks held again. The trunks are held during the repair as
+well, and every cell on a trunk net is made firm first, so the repair neither
+gives a trunk a diode nor moves a cell of one. The trunks had their diodes in
+the trunk stage. In the first two release 1.3 runs the repair took the wires
+of four and five trunks. In the second every cell on a trunk was already
+firm, so the repair had put diodes on them, as its 30% margin allows for
+trunks near the limit. The router then drew those trunks' double-width wires
+with shorts and still had 66 and 113 violations after 11 and 20 iterations. A
+trunk that the trunk stage leaves without a wire is routed with the other
+nets, and the stage lists it. Nothing is routed above
 Metal5, and TopMetal2 carries nothing of the block.
 
 The stage then saves ``7_route.odb`` and checks it for open nets with

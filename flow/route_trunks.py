@@ -111,9 +111,12 @@ held, held_guides, held_obstructions = trunk_tools.hold(block, earlier, {})
 parked = trunk_tools.park(later + others)
 
 # lower layers closed outside this round's windows
+# A trunk may leave Metal4 only within one pin's window. Where two windows of a net overlap, the router joined
+# their pins on Metal3 across both, so the openings are cut apart between the pins.
+gap = round(float(tcl("set clock_trunk_window_gap")) * dbu)
 opened = odb.Polygon90Sets()
 for net in current:
-    for x0, y0, x1, y1 in windows[net.getId()]:
+    for x0, y0, x1, y1 in trunk_tools.separated_windows(net, reach, gap):
         opened.append(odb.newSetFromRect(x0, y0, x1, y1))
 die = block.getDieArea()
 closed = odb.getRectangles(odb.subtractSet(odb.newSetFromRect(die.xMin(), die.yMin(), die.xMax(), die.yMax()), odb.orSets(opened)))

@@ -159,6 +159,8 @@ set clock_trunk_rule clock_trunk
 # A trunk may use Metal2 and Metal3 this far from each of its pins (a stacked via with minimum-area pads, and a
 # jog of two Metal4 pitches); tree cells are spaced so that windows of different trunk nets never meet.
 set clock_trunk_pin_reach 1.68
+# closed strip between two overlapping windows of one trunk net, in um
+set clock_trunk_window_gap 0.42
 # farthest a tree cell is moved to find room, in um
 set clock_tree_cell_search 40
 set clock_trunk_layers {Metal4 Metal5}

@@ -58,6 +58,28 @@ def windows(nets, reach):
     return found
 
 
+def separated_windows(net, reach, gap):
+    """Pin windows of one net, where two windows overlap cut back to gap apart across the midline between their
+    pins, so that no opening on an access layer joins two pins."""
+    pins = []
+    for term in list(net.getITerms()) + list(net.getBTerms()):
+        box = term.getBBox()
+        pins.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2,
+                     [box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach]))
+    for first in range(len(pins)):
+        for second in range(first + 1, len(pins)):
+            ax, ay, a = pins[first]
+            bx, by, b = pins[second]
+            if a[0] >= b[2] or b[0] >= a[2] or a[1] >= b[3] or b[1] >= a[3]:
+                continue
+            axis = 0 if abs(bx - ax) >= abs(by - ay) else 1
+            low, high = (a, b) if (ax, ay)[axis] <= (bx, by)[axis] else (b, a)
+            middle = ((ax, ay)[axis] + (bx, by)[axis]) // 2
+            low[axis + 2] = min(low[axis + 2], middle - gap // 2)
+            high[axis] = max(high[axis], middle + gap - gap // 2)
+    return [tuple(box) for _, _, box in pins if box[0] < box[2] and box[1] < box[3]]
+
+
 def touching(net_windows, bin_size):
     """Pairs of nets, as sorted id pairs, with a window of one touching a window of the other."""
     binned = {}
