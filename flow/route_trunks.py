@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -41,7 +42,7 @@ reach = round(float(tcl("set clock_trunk_pin_reach")) * dbu)
 windows = trunk_tools.windows(trunks, reach)
 level = trunk_tools.levels(trunks)
 round_of = {net_id: net_level % 2 for net_id, net_level in level.items()}
-rounds = 4
+rounds = 5
 clashes = [pair for pair in trunk_tools.touching(windows, 20 * dbu) if round_of[pair[0]] == round_of[pair[1]]]
 if round_number < 0:
     print(f"route_trunks: {len(clashes)} pairs of trunk nets in one round with touching windows")
@@ -82,11 +83,34 @@ if round_number == 2:
     sys.exit(0)
 
 # A trunk can still drop to Metal3 in the window of another trunk of its round, where the two windows lie close
-# without touching. The last round routes such trunks again, few and far apart, with only their own windows open
+# without touching. Round 3 routes such trunks again, few and far apart, with only their own windows open
 # and every other trunk held, together with the trunks that lost their wires to diodes.
 if round_number == 3:
     current = [net for net in trunks if net.getWire() is None
                or trunk_tools.stray_length(net, windows[net.getId()], access_layers) > 0]
+    for net in current:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    again = {net.getId() for net in current}
+    earlier = [net for net in trunks if net.getId() not in again]
+    later = []
+# A trunk still without a wire met a held trunk where it had to reach a pin, as at a clock gate, whose input and
+# output pins lie 1.55 um apart. The last round routes it again together with the trunks whose wire lies at the
+# places of its violations in the rounds before.
+elif round_number == 4:
+    places = []
+    for number in (1, 3):
+        report = reports / f"7_2_trunks_{number}_drc.rpt"
+        for line in (report.read_text().splitlines() if report.is_file() else []):
+            found = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if found:
+                x0, y0, x1, y1 = (round(float(value) * dbu) for value in found.groups())
+                places.append((x0 - reach, y0 - reach, x1 + reach, y1 + reach))
+    unwired = [net for net in trunks if net.getWire() is None]
+    met = [net for net in trunks if net.getWire() is not None and any(
+        x0 < bx1 and bx0 < x1 and y0 < by1 and by0 < y1
+        for _, x0, y0, x1, y1 in trunk_tools.wire_shapes(net.getWire()) for bx0, by0, bx1, by1 in places)]
+    current = unwired + met if unwired else []
     for net in current:
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
