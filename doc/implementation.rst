@@ -696,11 +696,15 @@ either side of a logic cell, whose input pin then lay in the trunk's held
 window, and the route stage ended with that violation.
 
 The trunk stage, ``flow/route_trunks.py``, routes the clock trunks in detail
-before any other net, in four rounds, each in an OpenROAD session of its own.
+before any other net, in five rounds, each in an OpenROAD session of its own.
 Round 0 routes the trunk nets of even tree levels and round 1 those of odd
 levels. In each, Metal2 and Metal3 are closed by obstructions outside the pin
 windows of the round's nets, and every other net has its guides cleared, so
-the router leaves it alone. The nets of earlier rounds are held: the wire is
+the router leaves it alone. Where two windows of one net overlap, as at two
+loads or a load and its diode a few um apart, the openings are cut apart
+0.42 um across the midline between the two pins. Otherwise the router joined
+the pins on Metal2 or Metal3 across both windows, outside any single one,
+which happened on five trunks of the second release 1.3 run. The nets of earlier rounds are held: the wire is
 detached from the net, its guides are cleared, and an obstruction is put on
 each of its shapes, the minimum-area patches included (the path iterator
 leaves those out, so they are read from the raw wire). A held net cannot be
@@ -713,7 +717,12 @@ next round took those nets for routed ones. Round 3 routes again every trunk
 that has lost its wire or that runs below Metal4 outside its own windows, as
 a trunk can where the window of another net of its round lies close, with
 only those nets' windows open. A trunk that a round leaves with violations
-loses its wire and is routed with the other nets.
+loses its wire. Round 4 routes such a trunk again together with every trunk
+whose wire lies within a window's reach of its violations in rounds 1 and 3.
+In the second release 1.3 run ``delaynet_52_clk_fec`` met the held output
+trunk of a clock gate at the gate's input, 1.55 um away, in both rounds. A
+trunk that round 4 still leaves without a wire is routed with the other
+nets.
 
 ``flow/route.py`` then routes every other net in detail, with 8 threads and
 up to 64 iterations, around the held trunks, whose obstructions on Metal4 and
