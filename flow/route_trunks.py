@@ -98,6 +98,16 @@ if round_number == 3:
 # output pins lie 1.55 um apart. The last round routes it again together with the trunks whose wire lies at the
 # places of its violations in the rounds before.
 elif round_number == 4:
+    # Round 3 routes trunks anew, and two of them broke the antenna rule again in a trial, so antennas are
+    # repaired once more as in round 2, and the trunks that lose their wires to diodes join this round.
+    wired = {net.getId() for net in block.getNets() if net.getWire() is not None}
+    failing = int(tcl(f"check_antennas -report_file {reports}/7_2_trunks_antennas_4.txt"))
+    if failing:
+        tcl("repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin")
+        for net in block.getNets():
+            if net.getWire() is not None and net.getId() not in wired:
+                odb.dbWire_destroy(net.getWire())
+    print(f"route_trunks: round 4: {failing} trunks break the antenna rule")
     places = []
     for number in (1, 3):
         report = reports / f"7_2_trunks_{number}_drc.rpt"
