@@ -690,8 +690,8 @@ margin and with Metal4 and Metal5 taken at Metal3's capacitance
 legalization, and puts ``sg13g2_antennanp`` diodes beside gates whose nets
 break the antenna rule (five rounds, 30% ratio margin). A diode on a trunk
 net is a trunk pin with a window of its own, so it is padded as the tree
-cells are, and the stage legalizes and routes incrementally once more. In the
-first release 1.3 run, two unpadded diodes on ``clknet_3_5_0_clk_fec`` stood
+cells are, and the stage legalizes and routes incrementally once more. In run
+018b, two unpadded diodes on ``clknet_3_5_0_clk_fec`` stood
 either side of a logic cell, whose input pin then lay in the trunk's held
 window, and the route stage ended with that violation.
 
@@ -704,7 +704,7 @@ the router leaves it alone. Where two windows of one net overlap, as at two
 loads or a load and its diode a few um apart, the openings are cut apart
 0.42 um across the midline between the two pins. Otherwise the router joined
 the pins on Metal2 or Metal3 across both windows, outside any single one,
-which happened on five trunks of the second release 1.3 run. The nets of earlier rounds are held: the wire is
+which happened on five trunks in run 018c. The nets of earlier rounds are held: the wire is
 detached from the net, its guides are cleared, and an obstruction is put on
 each of its shapes, the minimum-area patches included (the path iterator
 leaves those out, so they are read from the raw wire). A held net cannot be
@@ -717,9 +717,11 @@ next round took those nets for routed ones. Round 3 routes again every trunk
 that has lost its wire or that runs below Metal4 outside its own windows, as
 a trunk can where the window of another net of its round lies close, with
 only those nets' windows open. A trunk that a round leaves with violations
-loses its wire. Round 4 routes such a trunk again together with every trunk
-whose wire lies within a window's reach of its violations in rounds 1 and 3.
-In the second release 1.3 run ``delaynet_52_clk_fec`` met the held output
+loses its wire. Round 4 first checks and repairs antennas again, as round 2
+does, since trunks that round 3 routed anew broke the rule again in run 018f.
+It then routes every trunk without a wire together with every trunk whose
+wire lies within a window's reach of the violations of rounds 1 and 3.
+In run 018c ``delaynet_52_clk_fec`` met the held output
 trunk of a clock gate at the gate's input, 1.55 um away, in both rounds. A
 trunk that round 4 still leaves without a wire is routed with the other
 nets.
@@ -731,9 +733,8 @@ and each of up to three rounds of diodes is followed by another detailed
 route with the trunks held again. The trunks are held during the repair as
 well, and every cell on a trunk net is made firm first, so the repair neither
 gives a trunk a diode nor moves a cell of one. The trunks had their diodes in
-the trunk stage. In the first two release 1.3 runs the repair took the wires
-of four and five trunks. In the second every cell on a trunk was already
-firm, so the repair had put diodes on them, as its 30% margin allows for
+the trunk stage. In runs 018b and 018c the repair took the wires of four and
+five trunks. In 018c every cell on a trunk was already firm, so the repair had put diodes on them, as its 30% margin allows for
 trunks near the limit. The router then drew those trunks' double-width wires
 with shorts and still had 66 and 113 violations after 11 and 20 iterations. A
 trunk that the trunk stage leaves without a wire is routed with the other

@@ -190,8 +190,8 @@ among them, start at ``sg13g2_buf_4``, whose output pin can be reached
 1.7 um from its input. Their inputs add about 1.9 pF to the trunks (1,909
 cells at 1.0 fF more each), and their larger gate area should lower the
 antenna ratio of the trunks above them.
-A release run of commit aeb4265 had been started in parallel and was stopped
-in its route stage.
+A release run of commit aeb4265 (run 018a) had been started in parallel and
+was stopped in its route stage.
 
 Not checked here: the route of the fixed sizing, extraction and sign-off,
 and the trunk report. Release 1.3 (run 018) covers them.
