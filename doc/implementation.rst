@@ -718,7 +718,8 @@ that has lost its wire or that runs below Metal4 outside its own windows, as
 a trunk can where the window of another net of its round lies close, with
 only those nets' windows open. A trunk that a round leaves with violations
 loses its wire. Round 4 first checks and repairs antennas again, as round 2
-does, since trunks that round 3 routed anew broke the rule again in run 018f.
+does, since two trunks that rounds 3 and 4 routed anew broke the rule in the
+trial of run 018f, and the hold ECO refused them.
 It then routes every trunk without a wire together with every trunk whose
 wire lies within a window's reach of the violations of rounds 1 and 3.
 In run 018c ``delaynet_52_clk_fec`` met the held output
