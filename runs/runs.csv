@@ -25,3 +25,7 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 017-tree-cell-sizes,2026-12-26,aeb4265,7_1_groute,clk_fec,0.723,0.000,-0.025,0,n/a,n/a,n/a,trial B: after repair on global-route parasitics; 3 hold misses at the fast corner
 017-tree-cell-sizes,2026-12-26,aeb4265,6_cts,clk_fec,0.867,0.000,0.028,n/a,n/a,n/a,n/a,trial C: sized to 0.2 ns leaves and 0.15 ns trunks; clock network estimate 6.15 mW; clk_fec skew 1.01 ns; 1750 hold buffers; kept
 017-tree-cell-sizes,2026-12-26,aeb4265,7_1_groute,clk_fec,0.955,0.000,0.047,0,n/a,n/a,n/a,trial C: after repair on global-route parasitics; hold at the fast corner; 393 hold buffers
+018-release-1.3-candidate,2026-12-26,15c83d2,7_route,clk_fec,n/a,n/a,n/a,0,1,n/a,n/a,run 018b: make signoff stopped in route; 1 violation beside two trunk diodes; the antenna round took 4 trunks' wires (66 violations after 11 iterations)
+018-release-1.3-candidate,2026-12-26,df5e4f4,7_route,clk_fec,n/a,n/a,n/a,0,0,n/a,n/a,run 018d trial of the route stage on 018c's trunk stage: 0 violations; trunk report 6 layer and 1 width failures of 969
+018-release-1.3-candidate,2026-12-26,77e0f08,7_1_groute,clk_fec,1.024,0.000,0.049,0,n/a,n/a,n/a,after repair on global-route parasitics; hold at the fast corner; tree cells sized to their loads; 8 trunk diodes padded
+018-release-1.3-candidate,2026-12-26,77e0f08,6_final,clk_fec,0.614,0.000,0.016,0,0,1085793,0.519,make signoff from an empty build folder; power 16.19 mW (clock network 6.337 mW); SIGNOFF FAIL on clk_fec port skew (0.585 ns) and rebuilt views; every own check passes with the trunk report at 0 of 969

@@ -16,25 +16,32 @@ Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 016's
 GDS, the released layout, drawn by `flow/final_image.py`. The grey boxes are
 the SRAMs.
 
-This is **release 1.2**. Its figures come from run 016, made at commit
-2942db6 at 4 threads (the detailed router at 8) in a build folder that
-started empty, with the frozen RTL of commit 26f4175 and the frozen outline.
-The stages up to global routing ran first, from a working tree whose stage
-inputs hash equal to that commit's. The trunk and route stages ran in a clean
-clone of commit 8d2e4ef, whose inputs to them are the same. A first sign-off
-there missed hold by 9 ps, and the hold ECO stage, the final stage, the views
-and `make signoff` then ran in a clean clone of 2942db6. Since release 1.1 the clock
-tree stage spaces the cells on trunk nets so that no two trunk nets of one
-tree-level parity have touching pin windows, the trunks are routed alone in
-rounds by tree level before every other net and held while the rest is
-routed, and a hold ECO on extracted parasitics follows detailed routing.
+The signed-off release is **release 1.2**. Its figures come from run 016,
+made at commit 2942db6 at 4 threads (the detailed router at 8) in a build
+folder that started empty, with the frozen RTL of commit 26f4175 and the
+frozen outline. Release 1.2 spaces the clock tree cells so that no two trunk
+nets of one tree-level parity have touching pin windows, routes the trunks
+alone in rounds by tree level before every other net and holds them while the
+rest is routed, and ends with a hold ECO on extracted parasitics. The layout
+picture, `views/` and `runs/signoff.csv` are release 1.2's.
 
-The block is **signed off**. The sign-off command gives SIGNOFF PASS on it
+Release 1.2 is **signed off**. The sign-off command gives SIGNOFF PASS on it
 (29 checks passed; lock is checked in the project's own tree), every check of
 the project's own passes, and `signoff run --release` passes as recorded in
 `runs/016-release-1.2.rst`. The trunk report shows every one of the 981 clock
 trunk nets on the double-width rule and on Metal4 and Metal5 outside its
 1.68 um pin windows.
+
+The flow on main is the release 1.3 candidate, which sizes every clock tree
+cell to its load to recover clock network power. Its full run (run 018,
+commit 77e0f08) met the power goal, 16.19 mW in all and 6.34 mW in the
+clock network, and passed DRC, LVS, timing and every check of the project's
+own, the trunk report among them. It is **not signed off**: one scan chain
+end, a port register of `clk_fec` in `func`, arrives 0.585 ns ahead of the
+mean of the port registers against the 0.5 ns that sign-off allows, and
+`views/` keeps release 1.2's Liberty views. Both stand in `signoff/pending`
+with their cause (`runs/018-release-1.3-candidate.rst`). Release 1.3 is
+therefore not made, and release 1.2 stays the signed-off release.
 
 ## Targets
 
@@ -58,6 +65,20 @@ level, so its flat timing is the level's own.
 | DRC, LVS | kit's deck, no waiver | both pass | met |
 | TopMetal2 | left to the chip | no shape (own check) | met |
 | abstract | the L as OVERLAP, nothing over the notch | two OVERLAP rectangles, no obstruction or pin in the notch (own check) | met |
+| power | at most 19.5 mW, clock network at most 9.5 mW (release 1.3 goal), `workload` at the typical corner | 25.07 mW, clock network 15.125 mW | not a target of release 1.2 |
+
+The release 1.3 candidate, run 018 (commit 77e0f08), where it differs:
+
+| target | specification | measured (run 018, on extracted parasitics) | status |
+|---|---|---|---|
+| power | at most 19.5 mW, clock network at most 9.5 mW | 16.19 mW, clock network 6.337 mW | met |
+| clock `clk_fec` | as above | setup slack +0.614 ns in `func`, +20.659 ns in `shift` | met |
+| hold | as above | +0.016 ns slow, +0.034 ns fast | met |
+| skew at port registers | 0.5 ns for `clk_fec` (sign-off) | 0.585 ns at the slow corner, one scan chain end | missed, pending |
+| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.391 ns worst tree pin at slow (own check); 80 ps worst register clock pin at typical | met |
+| clock trunks | as above | all 969 on the double-width rule, none off Metal4/Metal5 outside its pin windows (trunk report) | met |
+| static IR drop | 3% per rail | 0.040% VSS, 0.063% VDD | met |
+| DRC, LVS | kit's deck, no waiver | both pass | met |
 
 ## Layout of the repository
 
@@ -105,6 +126,7 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
                      # shipped views of the final stage, in
                      # build/baguala_fec/records
     make records-negative     # every record script on its bad input
+    make clock-power-6_cts    # clock network power estimate of a stage
 
 `.ci/run` installs numpy and runs `make ci`. `make signoff` builds every
 stage from a clean checkout to GDS and views (about an hour at 4 threads),
@@ -116,9 +138,13 @@ figures from it.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The checks that CI runs all pass. The
-trunk work that led here is recorded in `runs/010-trunk-routing.rst`,
-`runs/011-closure.rst`, `runs/013-trunk-rule-and-rounds.rst` and
+`signoff/pending` holds the two sign-off failures of run 018: the port skew
+of `clk_fec` at the slow corner (0.585 ns against 0.5 ns) and the Liberty
+views that `views/` keeps from release 1.2. The checks that CI runs all pass.
+The clock tree sizing and its route fixes are recorded in
+`runs/017-tree-cell-sizes.rst` and `runs/018-release-1.3-candidate.rst`, the
+trunk work before them in `runs/010-trunk-routing.rst`, `runs/011-closure.rst`,
+`runs/013-trunk-rule-and-rounds.rst` and
 `runs/015-tree-spacing-and-trunk-rounds.rst`. After the freeze an RTL change
 needs a reason from a report, a review or a failing test. Known weaknesses of
 the design are listed in the specification, and the open points of
