@@ -548,7 +548,8 @@ On run 016's clock tree stage the estimate gave 15.73 mW, against 15.125 mW
 in sign-off on the final database, 4.0% high. The trunks read 0.35 mW high
 on placement parasitics, and the gates 0.15 mW, since their internal power
 also follows their enable pins, which keep the timer's default activity in
-the estimate.
+the estimate. On run 018's clock tree stage the estimate gave 6.874 mW,
+against 6.337 mW in sign-off, 8.5% high.
 
 .. list-table:: Clock network power in run 016, sign-off, by kind of tree cell
    :header-rows: 1
