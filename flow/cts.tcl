@@ -208,57 +208,293 @@ puts "$mixed mixed clock nets split, $wide groups hung under nets over the fanou
 # Tree cells sized to their loads
 # Every tree buffer starts at the smallest size of its kind and steps up while its output is over its net's design
 # slew at the slow corner, less the aging derate. The builder's dummy loads stay at the smallest size.
-set trunk_net {}
-foreach entry [clock_tree_nets] {
-  dict set trunk_net [[lindex $entry 0] getId] [lindex $entry 1]
-}
-set sized {}
-foreach entry [clock_tree_nets] {
-  lassign $entry net trunk registers tree idle
-  foreach iterm [concat $tree $idle] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ni $cts_size_cells} {
-      continue
-    }
-    set onward [[$inst findITerm X] getNet]
-    if {$onward eq "NULL" || ![dict exists $trunk_net [$onward getId]]} {
-      set kind dummy
-    } else {
-      set kind [expr {[dict get $trunk_net [$onward getId]] ? "trunk" : "leaf"}]
-    }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $cts_smallest_cell $kind]]
-    lappend sized $inst $kind
+proc tree_cell_kinds {} {
+  global cts_size_cells
+  set trunk_net {}
+  foreach entry [clock_tree_nets] {
+    dict set trunk_net [[lindex $entry 0] getId] [lindex $entry 1]
   }
-}
-for {set round 0} {$round < 2 * [llength $cts_size_cells]} {incr round} {
-  estimate_parasitics -placement
-  set raised 0
-  foreach {inst kind} $sized {
-    if {$kind eq "dummy"} {
-      continue
-    }
-    set slew [get_property [iterm_pin [$inst findITerm X]] slew_max]
-    set size [lsearch -exact $cts_size_cells [[$inst getMaster] getName]]
-    if {$size < 0} {
-      error "tree cell [$inst getName] is [[$inst getMaster] getName], which is not among the sizes"
-    }
-    if {$slew > [dict get $cts_design_slew $kind] / $aging_derate && $size < [llength $cts_size_cells] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $cts_size_cells [expr {$size + 1}]]]
-      incr raised
+  set kinds {}
+  foreach entry [clock_tree_nets] {
+    lassign $entry net trunk registers tree idle
+    foreach iterm [concat $tree $idle] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ni $cts_size_cells} {
+        continue
+      }
+      set onward [[$inst findITerm X] getNet]
+      if {$onward eq "NULL" || ![dict exists $trunk_net [$onward getId]]} {
+        set kind dummy
+      } elseif {[string match *_clock_tap_* [$inst getName]]} {
+        set kind tap
+      } else {
+        set kind [expr {[dict get $trunk_net [$onward getId]] ? "trunk" : "leaf"}]
+      }
+      lappend kinds $inst $kind
     }
   }
-  puts "tree sizing round $round: $raised cells one size up"
-  if {!$raised} {
-    break
-  }
+  return $kinds
 }
-set sizes {}
+
+proc size_tree_cells {cells} {
+  global cts_size_cells cts_design_slew aging_derate
+  set raised_total 0
+  for {set round 0} {$round < 2 * [llength $cts_size_cells]} {incr round} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach {inst kind} $cells {
+      if {$kind eq "dummy"} {
+        continue
+      }
+      set slew [get_property [iterm_pin [$inst findITerm X]] slew_max]
+      set size [lsearch -exact $cts_size_cells [[$inst getMaster] getName]]
+      if {$size < 0} {
+        error "tree cell [$inst getName] is [[$inst getMaster] getName], which is not among the sizes"
+      }
+      if {$slew > [dict get $cts_design_slew $kind] / $aging_derate && $size < [llength $cts_size_cells] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $cts_size_cells [expr {$size + 1}]]]
+        incr raised
+      }
+    }
+    puts "tree sizing round $round: $raised cells one size up"
+    incr raised_total $raised
+    if {!$raised} {
+      break
+    }
+  }
+  set sizes {}
+  foreach {inst kind} $cells {
+    dict incr sizes "$kind [[$inst getMaster] getName]"
+  }
+  dict for {key count} $sizes {
+    puts "tree cells $key: $count"
+  }
+  return $raised_total
+}
+
+set sized [tree_cell_kinds]
 foreach {inst kind} $sized {
-  dict incr sizes "$kind [[$inst getMaster] getName]"
+  $inst swapMaster [[ord::get_db] findMaster [dict get $cts_smallest_cell $kind]]
 }
-dict for {key count} $sizes {
-  puts "tree cells $key: $count"
+size_tree_cells $sized
+detailed_placement
+estimate_parasitics -placement
+
+# Tree balance
+# The builder balanced the tree with sg13g2_buf_16, whose delay hardly follows its load. The sized cells' delays do,
+# so branches drift apart. Each clock's registers are brought up towards its latest register. The builder's delay
+# stages are dropped from the latest register's path while that leaves no register earlier than the earliest one,
+# and a branch whose registers all arrive more than the window before the latest one gets buffer stages ahead of its
+# root, as many as keep its own latest register from passing the clock's.
+proc clock_branches {clock} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set parent {}
+  set children {}
+  set registers {}
+  set order {}
+  set pending [list [list [$port getNet] ""]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net driver
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [iterm_pin $iterm]
+      if {[get_property $pin is_register_clock]} {
+        dict lappend registers $driver $pin
+        continue
+      }
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output [$other getNet]
+        }
+      }
+      if {$output eq ""} {
+        continue
+      }
+      dict set parent $inst [list $driver $iterm]
+      dict lappend children $driver $inst
+      lappend order $inst
+      lappend pending [list $output $inst]
+    }
+  }
+  return [list $order $parent $children $registers]
 }
+
+# latest, earliest and count of the register arrivals below each tree cell, and the arrival of every register
+proc branch_arrivals {clock order children registers} {
+  sta::worst_slack_cmd max
+  set late {}
+  set early {}
+  foreach inst [concat [list ""] $order] {
+    if {[dict exists $registers $inst]} {
+      set times [lmap pin [dict get $registers $inst] { clock_arrival $pin $clock slow }]
+      dict set late $inst [tcl::mathfunc::max {*}$times]
+      dict set early $inst [tcl::mathfunc::min {*}$times]
+    }
+  }
+  foreach inst [concat [lreverse $order] [list ""]] {
+    if {![dict exists $children $inst]} {
+      continue
+    }
+    foreach child [dict get $children $inst] {
+      if {![dict exists $late $child]} {
+        continue
+      }
+      foreach {table pick} {late max early min} {
+        set value [dict get [set $table] $child]
+        if {[dict exists [set $table] $inst]} {
+          set value [tcl::mathfunc::$pick $value [dict get [set $table] $inst]]
+        }
+        dict set $table $inst $value
+      }
+    }
+  }
+  return [list $late $early]
+}
+
+proc register_spread {clock} {
+  lassign [clock_branches $clock] order parent children registers
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {driver pins} $registers {
+    foreach pin $pins {
+      lappend times [clock_arrival $pin $clock slow]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+set balance_master [[ord::get_db] findMaster $cts_balance_cell]
+set balance_stages 0
+set balance_dropped 0
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  lassign [register_spread $clock] count least mean most
+  puts [format "balance %s before: %d registers, %.3f to %.3f ns, mean %.3f ns" $clock $count [expr {$least * 1e9}] [expr {$most * 1e9}] [expr {$mean * 1e9}]]
+
+  # builder's delay stages on the latest register's path
+  for {set drop 0} {$drop < $cts_balance_drops} {incr drop} {
+    lassign [clock_branches $clock] order parent children registers
+    lassign [branch_arrivals $clock $order $children $registers] late early
+    set root_late [dict get $late ""]
+    set root_early [dict get $early ""]
+    set path {}
+    set inst ""
+    while {[dict exists $children $inst]} {
+      set next ""
+      foreach child [dict get $children $inst] {
+        if {[dict exists $late $child] && [dict get $late $child] == [dict get $late $inst]} {
+          set next $child
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend path $next
+      set inst $next
+    }
+    set chosen ""
+    foreach inst $path {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $registers $inst]} {
+        continue
+      }
+      if {[llength [dict get $children $inst]] != 1} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        continue
+      }
+      set stage [expr {[clock_arrival [iterm_pin [$inst findITerm X]] $clock slow] - [clock_arrival [iterm_pin [$inst findITerm A]] $clock slow]}]
+      if {[dict get $early $inst] - $stage >= $root_early} {
+        set chosen $inst
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set input [[$chosen findITerm A] getNet]
+    set output [[$chosen findITerm X] getNet]
+    set load [lindex [dict get $children $chosen] 0]
+    set load_iterm [lindex [dict get $parent $load] 1]
+    puts [format "balance %s: drop %s (%.3f ns), latest register %.3f ns" $clock [$chosen getName] [expr {$stage * 1e9}] [expr {$root_late * 1e9}]]
+    $load_iterm disconnect
+    odb::dbInst_destroy $chosen
+    odb::dbNet_destroy $output
+    $load_iterm connect $input
+    estimate_parasitics -placement
+    incr balance_dropped
+  }
+
+  # stages ahead of early branches, from the root down; the second pass uses the stage delay that the first one gave
+  set stage [expr {$cts_balance_stage_delay * 1e-9}]
+  set window [expr {$cts_balance_window * 1e-9}]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [clock_branches $clock] order parent children registers
+    lassign [branch_arrivals $clock $order $children $registers] late early
+    set target [dict get $late ""]
+    set added {}
+    set made {}
+    foreach inst $order {
+      if {![dict exists $late $inst]} {
+        continue
+      }
+      lassign [dict get $parent $inst] driver iterm
+      set above [expr {[dict exists $added $driver] ? [dict get $added $driver] : 0}]
+      set stages [expr {int(floor(($target - [dict get $late $inst] - $above * $stage) / $stage))}]
+      if {$stages < 1 || [dict get $early $inst] + $above * $stage >= $target - $window} {
+        dict set added $inst $above
+        continue
+      }
+      dict set added $inst [expr {$above + $stages}]
+      set net [$iterm getNet]
+      set box [$inst getBBox]
+      $iterm disconnect
+      for {set count 0} {$count < $stages} {incr count} {
+        set buffer [odb::dbInst_create $block $balance_master clock_balance_${balance_stages}_buffer]
+        set onward [odb::dbNet_create $block clock_balance_$balance_stages]
+        $onward setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $onward
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        lappend made $buffer
+        set net $onward
+        incr balance_stages
+      }
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    if {![llength $made]} {
+      break
+    }
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach buffer $made {
+      set total [expr {$total + [clock_arrival [iterm_pin [$buffer findITerm X]] $clock slow] - [clock_arrival [iterm_pin [$buffer findITerm A]] $clock slow]}]
+    }
+    set stage [expr {$total / [llength $made]}]
+    puts [format "balance %s pass %d: %d stages of %.3f ns on average, latest register %.3f ns" $clock $pass [llength $made] [expr {$stage * 1e9}] [expr {$target * 1e9}]]
+  }
+  lassign [register_spread $clock] count least mean most
+  puts [format "balance %s after: %d registers, %.3f to %.3f ns, mean %.3f ns" $clock $count [expr {$least * 1e9}] [expr {$most * 1e9}] [expr {$mean * 1e9}]]
+}
+puts "balance: $balance_dropped delay stages dropped, $balance_stages stages added"
 detailed_placement
 estimate_parasitics -placement
 
@@ -452,6 +688,21 @@ foreach sram $srams {
 # Below Metal4 a trunk may only run within its pin windows, so where windows of two trunk nets meet, one trunk can
 # take the other's window. Each tree cell is padded by as far as its trunk pins' windows reach past its sides, and
 # no two padded tree cells may overlap in x in one row or in rows near enough for their windows to meet.
+# Cells keep their place in order of position where they can, and otherwise take the nearest free place.
+proc padded_free {taken index left right reach_rows} {
+  for {set row [expr {$index - $reach_rows}]} {$row <= $index + $reach_rows} {incr row} {
+    if {![dict exists $taken $row]} {
+      continue
+    }
+    foreach span [dict get $taken $row] {
+      if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set reach [expr {round($clock_trunk_pin_reach * $dbu)}]
 set rows_by_index {}
 set row_height ""
@@ -470,122 +721,118 @@ foreach row [$block getRows] {
   dict lappend rows_by_index [expr {([$box yMin] - $row_bottom) / $row_height}] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-set tree_cells {}
-foreach entry [clock_tree_nets] {
-  lassign $entry net trunk
-  if {!$trunk} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    dict lappend tree_cells [[$iterm getInst] getId] $iterm
-  }
-}
-set spacing {}
-set overhang_y 0
-foreach id [dict keys $tree_cells] {
-  set inst [[lindex [dict get $tree_cells $id] 0] getInst]
-  set box [$inst getBBox]
-  set left 0
-  set right 0
-  foreach iterm [dict get $tree_cells $id] {
-    set pin [$iterm getBBox]
-    set left [expr {max($left, $reach - ([$pin xMin] - [$box xMin]))}]
-    set right [expr {max($right, $reach - ([$box xMax] - [$pin xMax]))}]
-    set overhang_y [expr {max($overhang_y, $reach - ([$pin yMin] - [$box yMin]), $reach - ([$box yMax] - [$pin yMax]))}]
-  }
-  set pad_left [expr {$left > 0 ? $left / $site_width + 1 : 0}]
-  set pad_right [expr {$right > 0 ? $right / $site_width + 1 : 0}]
-  lappend spacing [list $inst [$box xMin] [$box yMin] [expr {[$box xMax] - [$box xMin]}] $pad_left $pad_right]
-}
-set row_reach [expr {2 * $overhang_y / $row_height + 1}]
-puts "[llength $spacing] tree cells, windows of [format %.2f $clock_trunk_pin_reach] um meet up to $row_reach rows away"
-
-# Cells keep their place in order of position where they can, and otherwise take the nearest free place.
-proc padded_free {taken index left right reach_rows} {
-  for {set row [expr {$index - $reach_rows}]} {$row <= $index + $reach_rows} {incr row} {
-    if {![dict exists $taken $row]} {
+# The sizes are checked again once the cells stand apart, and a cell raised then is spaced again with its new width.
+for {set spacing_pass 0} {1} {incr spacing_pass} {
+  set tree_cells {}
+  foreach entry [clock_tree_nets] {
+    lassign $entry net trunk
+    if {!$trunk} {
       continue
     }
-    foreach span [dict get $taken $row] {
-      if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
-        return 0
-      }
+    foreach iterm [$net getITerms] {
+      dict lappend tree_cells [[$iterm getInst] getId] $iterm
     }
   }
-  return 1
-}
+  set spacing {}
+  set overhang_y 0
+  foreach id [dict keys $tree_cells] {
+    set inst [[lindex [dict get $tree_cells $id] 0] getInst]
+    set box [$inst getBBox]
+    set left 0
+    set right 0
+    foreach iterm [dict get $tree_cells $id] {
+      set pin [$iterm getBBox]
+      set left [expr {max($left, $reach - ([$pin xMin] - [$box xMin]))}]
+      set right [expr {max($right, $reach - ([$box xMax] - [$pin xMax]))}]
+      set overhang_y [expr {max($overhang_y, $reach - ([$pin yMin] - [$box yMin]), $reach - ([$box yMax] - [$pin yMax]))}]
+    }
+    set pad_left [expr {$left > 0 ? $left / $site_width + 1 : 0}]
+    set pad_right [expr {$right > 0 ? $right / $site_width + 1 : 0}]
+    lappend spacing [list $inst [$box xMin] [$box yMin] [expr {[$box xMax] - [$box xMin]}] $pad_left $pad_right]
+  }
+  set row_reach [expr {2 * $overhang_y / $row_height + 1}]
+  puts "[llength $spacing] tree cells, windows of [format %.2f $clock_trunk_pin_reach] um meet up to $row_reach rows away"
 
-set taken {}
-set moved 0
-set moved_total 0.0
-set moved_most 0.0
-set search_rows [expr {round($clock_tree_cell_search / double($row_height) * $dbu)}]
-foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $spacing]] {
-  lassign $entry inst x y width pad_left pad_right
-  set index [expr {($y - $row_bottom) / $row_height}]
-  set best ""
-  for {set offset 0} {$offset <= $search_rows} {incr offset} {
-    foreach candidate_row [lsort -unique [list [expr {$index - $offset}] [expr {$index + $offset}]]] {
-      if {![dict exists $rows_by_index $candidate_row]} {
-        continue
-      }
-      set dy [expr {abs($candidate_row - $index) * $row_height}]
-      if {$best ne "" && $dy >= [lindex $best 0]} {
-        continue
-      }
-      # candidate places: where it stands, and against either side of every padded cell in reach
-      set places [list $x]
-      for {set row [expr {$candidate_row - $row_reach}]} {$row <= $candidate_row + $row_reach} {incr row} {
-        if {[dict exists $taken $row]} {
-          foreach span [dict get $taken $row] {
-            lappend places [expr {[lindex $span 1] + $pad_left * $site_width}] [expr {[lindex $span 0] - $pad_right * $site_width - $width}]
+  set taken {}
+  set moved 0
+  set moved_total 0.0
+  set moved_most 0.0
+  set search_rows [expr {round($clock_tree_cell_search / double($row_height) * $dbu)}]
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $spacing]] {
+    lassign $entry inst x y width pad_left pad_right
+    set index [expr {($y - $row_bottom) / $row_height}]
+    set best ""
+    for {set offset 0} {$offset <= $search_rows} {incr offset} {
+      foreach candidate_row [lsort -unique [list [expr {$index - $offset}] [expr {$index + $offset}]]] {
+        if {![dict exists $rows_by_index $candidate_row]} {
+          continue
+        }
+        set dy [expr {abs($candidate_row - $index) * $row_height}]
+        if {$best ne "" && $dy >= [lindex $best 0]} {
+          continue
+        }
+        # candidate places: where it stands, and against either side of every padded cell in reach
+        set places [list $x]
+        for {set row [expr {$candidate_row - $row_reach}]} {$row <= $candidate_row + $row_reach} {incr row} {
+          if {[dict exists $taken $row]} {
+            foreach span [dict get $taken $row] {
+              lappend places [expr {[lindex $span 1] + $pad_left * $site_width}] [expr {[lindex $span 0] - $pad_right * $site_width - $width}]
+            }
+          }
+        }
+        foreach segment [dict get $rows_by_index $candidate_row] {
+          lassign $segment start end orient
+          foreach place $places {
+            set place [expr {$start + (($place - $start + ($place >= $x ? $site_width - 1 : 0)) / $site_width) * $site_width}]
+            if {$place < $start || $place + $width > $end} {
+              continue
+            }
+            set cost [expr {$dy + abs($place - $x)}]
+            if {$best ne "" && $cost >= [lindex $best 0]} {
+              continue
+            }
+            if {[padded_free $taken $candidate_row [expr {$place - $pad_left * $site_width}] \
+                  [expr {$place + $width + $pad_right * $site_width}] $row_reach]} {
+              set best [list $cost $place $candidate_row $orient]
+            }
           }
         }
       }
-      foreach segment [dict get $rows_by_index $candidate_row] {
-        lassign $segment start end orient
-        foreach place $places {
-          set place [expr {$start + (($place - $start + ($place >= $x ? $site_width - 1 : 0)) / $site_width) * $site_width}]
-          if {$place < $start || $place + $width > $end} {
-            continue
-          }
-          set cost [expr {$dy + abs($place - $x)}]
-          if {$best ne "" && $cost >= [lindex $best 0]} {
-            continue
-          }
-          if {[padded_free $taken $candidate_row [expr {$place - $pad_left * $site_width}] \
-                [expr {$place + $width + $pad_right * $site_width}] $row_reach]} {
-            set best [list $cost $place $candidate_row $orient]
-          }
-        }
+      if {$best ne "" && [lindex $best 0] <= ($offset + 1) * $row_height} {
+        break
       }
     }
-    if {$best ne "" && [lindex $best 0] <= ($offset + 1) * $row_height} {
-      break
+    if {$best eq ""} {
+      error "no free place for tree cell [$inst getName] within $clock_tree_cell_search um"
     }
+    lassign $best cost place row orient
+    # a cell spaced in an earlier pass is firm
+    $inst setPlacementStatus PLACED
+    dict lappend taken $row [list [expr {$place - $pad_left * $site_width}] [expr {$place + $width + $pad_right * $site_width}]]
+    set new_y [expr {$row_bottom + $row * $row_height}]
+    if {$place != $x || $new_y != $y} {
+      $inst setOrient $orient
+      incr moved
+      set distance [expr {double($cost) / $dbu}]
+      set moved_total [expr {$moved_total + $distance}]
+      set moved_most [expr {max($moved_most, $distance)}]
+    }
+    $inst setLocation $place $new_y
+    $inst setPlacementStatus FIRM
+    # by the database object, since set_placement_padding looks names up and loses their escapes
+    dpl::set_padding_inst $inst $pad_left $pad_right
   }
-  if {$best eq ""} {
-    error "no free place for tree cell [$inst getName] within $clock_tree_cell_search um"
+  puts [format "tree cells moved: %d of %d, %.1f um on average, %.1f um at most" $moved [llength $spacing] \
+    [expr {$moved ? $moved_total / $moved : 0}] $moved_most]
+  detailed_placement
+  estimate_parasitics -placement
+  if {![size_tree_cells [tree_cell_kinds]]} {
+    break
   }
-  lassign $best cost place row orient
-  dict lappend taken $row [list [expr {$place - $pad_left * $site_width}] [expr {$place + $width + $pad_right * $site_width}]]
-  set new_y [expr {$row_bottom + $row * $row_height}]
-  if {$place != $x || $new_y != $y} {
-    $inst setOrient $orient
-    incr moved
-    set distance [expr {double($cost) / $dbu}]
-    set moved_total [expr {$moved_total + $distance}]
-    set moved_most [expr {max($moved_most, $distance)}]
+  if {$spacing_pass == 2} {
+    error "tree cells still over their design slew after three spacing passes"
   }
-  $inst setLocation $place $new_y
-  $inst setPlacementStatus FIRM
-  # by the database object, since set_placement_padding looks names up and loses their escapes
-  dpl::set_padding_inst $inst $pad_left $pad_right
 }
-puts [format "tree cells moved: %d of %d, %.1f um on average, %.1f um at most" $moved [llength $spacing] \
-  [expr {$moved ? $moved_total / $moved : 0}] $moved_most]
-detailed_placement
-estimate_parasitics -placement
 
 # clock tree built: port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
@@ -664,6 +911,16 @@ foreach entry $offsets {
 }
 close $report
 puts [exec cat $reports/6_cts_sram_clocks.txt]
+
+set report [open $reports/6_cts_balance.txt w]
+puts $report [format "%-10s %9s %8s %8s %8s %8s" clock registers min_ns mean_ns max_ns spread_ns]
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  lassign [register_spread $clock] count least mean most
+  puts $report [format "%-10s %9d %8.3f %8.3f %8.3f %8.3f" $clock $count [expr {$least * 1e9}] [expr {$mean * 1e9}] \
+    [expr {$most * 1e9}] [expr {($most - $least) * 1e9}]]
+}
+close $report
+puts [exec cat $reports/6_cts_balance.txt]
 
 report_clock_skew > $reports/6_cts_clocks.txt
 report_clock_latency >> $reports/6_cts_clocks.txt

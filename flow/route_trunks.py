@@ -82,18 +82,21 @@ if round_number == 2:
           f"wires to diodes{': ' if unwired else ''}{' '.join(unwired)}")
     sys.exit(0)
 
+# trunks that a late round routes again lose their wires, and every other trunk is held
+def routed_again(nets):
+    for net in nets:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    again = {net.getId() for net in nets}
+    return nets, [net for net in trunks if net.getId() not in again], []
+
+
 # A trunk can still drop to Metal3 in the window of another trunk of its round, where the two windows lie close
 # without touching. Round 3 routes such trunks again, few and far apart, with only their own windows open
 # and every other trunk held, together with the trunks that lost their wires to diodes.
 if round_number == 3:
-    current = [net for net in trunks if net.getWire() is None
-               or trunk_tools.stray_length(net, windows[net.getId()], access_layers) > 0]
-    for net in current:
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    again = {net.getId() for net in current}
-    earlier = [net for net in trunks if net.getId() not in again]
-    later = []
+    current, earlier, later = routed_again([net for net in trunks if net.getWire() is None
+                                            or trunk_tools.stray_length(net, windows[net.getId()], access_layers) > 0])
 # A trunk still without a wire met a held trunk where it had to reach a pin, as at a clock gate, whose input and
 # output pins lie 1.55 um apart. The last round routes it again together with the trunks whose wire lies at the
 # places of its violations in the rounds before.
@@ -120,13 +123,7 @@ elif round_number == 4:
     met = [net for net in trunks if net.getWire() is not None and any(
         x0 < bx1 and bx0 < x1 and y0 < by1 and by0 < y1
         for _, x0, y0, x1, y1 in trunk_tools.wire_shapes(net.getWire()) for bx0, by0, bx1, by1 in places)]
-    current = unwired + met if unwired else []
-    for net in current:
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    again = {net.getId() for net in current}
-    earlier = [net for net in trunks if net.getId() not in again]
-    later = []
+    current, earlier, later = routed_again(unwired + met if unwired else [])
 else:
     current = [net for net in trunks if round_of[net.getId()] == round_number]
     earlier = [net for net in trunks if round_of[net.getId()] < round_number]

@@ -132,6 +132,15 @@ set cts_design_slew {leaf 0.2 trunk 0.15 tap 0.3}
 set cts_smallest_cell {leaf sg13g2_buf_4 trunk sg13g2_buf_2 dummy sg13g2_buf_2}
 # as the SDC's late cell derate
 set aging_derate 1.06
+# Tree balance after the sizing: a branch whose registers all arrive more than the window ahead of its clock's latest
+# register gets stages of the balance cell ahead of its root, the first pass counting each stage at the stage delay
+# (ns), which is above what the cell gives so that the pass falls short rather than over. The window is derived in
+# the implementation document.
+set cts_balance_cell sg13g2_buf_2
+set cts_balance_stage_delay 0.15
+set cts_balance_window 0.35
+# most of the builder's delay stages dropped from late branches, for each clock
+set cts_balance_drops 8
 
 # loads of the derivation in flow/tree_sizing.py: leaf wire at the 99th percentile of run 016, extracted wire
 # capacitance of trunks and leaves at the slow corner in run 016 (pF/um)
