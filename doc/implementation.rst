@@ -517,16 +517,85 @@ gate outputs stayed within 0.10 ns in run 017.
 The derivation takes the largest load of each kind, while the stage takes
 each net's own load, so most trunk nets end one size below the table. In
 trial C of run 017 the trunk cells came out as 432 ``sg13g2_buf_2``, 266
-``sg13g2_buf_4``, 92 ``sg13g2_buf_8`` and 5 ``sg13g2_buf_16``. The sizing runs before the SRAM
-taps and the tree-cell spacing, so that both work with the final cell
-outlines, and it is not repeated after the spacing, which moved 787 cells in
-run 017. Some trunk nets end the stage above their design slew, the worst at
-0.187 ns at the slow corner, against 0.6 ns allowed.
+``sg13g2_buf_4``, 92 ``sg13g2_buf_8`` and 5 ``sg13g2_buf_16``. The sizing runs before the tree
+balance, the SRAM taps and the tree-cell spacing, so that all three work with
+the final cell outlines. The spacing moves cells and lengthens some trunks
+(the worst ended at 0.187 ns in run 017), so the sizes are checked again
+after it with the same rule, SRAM tap cells included. A cell raised then has a
+new outline and is spaced again. In run 019 the check raised 9 cells, the
+second spacing moved 2, and a third check raised none.
 
 A 0.3 ns design slew on trunks (trial B of run 017) saved another 0.46 mW,
 but the slower cells spread the ``clk_fec`` register arrivals over 1.46 ns
 against 1.01 ns at 0.15 ns, setup after the tree fell from +0.867 to
 +0.650 ns, and the tree stage added 2,029 hold buffers against 1,750.
+
+Tree balance
+~~~~~~~~~~~~
+
+The builder strikes the balance of each tree with ``sg13g2_buf_16``, whose
+delay hardly follows its load (0.016 ns from 5 to 55 fF at the slow corner,
+against 0.12 ns for ``sg13g2_buf_2``). Once the cells are sized, the deep
+ungated branches of ``clk_fec`` (16 levels) slow more than the shallow gated
+ones (12 to 15). On run 018's clock tree stage its registers spread over
+1.02 ns at the slow corner, the ungated ones 0.25 ns above the mean and whole
+gated branches up to 0.44 ns below it. A register at either end that lies on
+a port path breaks sign-off's limit of 0.5 ns from the mean, as
+``u_rs_decoder.auxiliary[6][0]_reg`` did in run 018.
+
+After the sizing, therefore, each clock's tree is balanced again at the slow
+corner on placement parasitics, with the arrivals midway between early and
+late as sign-off takes them. Macros are tapped later and take no part.
+
+#. The builder's delay stages, buffers that drive one tree cell and nothing
+   else, are dropped from the latest register's path, the one nearest the
+   root first. A stage is dropped only if no register below it then arrives
+   before the clock's earliest register, and at most 8 are dropped a clock.
+   In run 019 four were dropped from ``clk_fec`` (0.17 to 0.27 ns each) and
+   one from ``ring_clk``.
+#. From the root down, a branch whose registers all arrive more than the
+   window before the clock's latest register gets stages of
+   ``sg13g2_buf_2`` ahead of its root, as many as keep its own latest
+   register at or before the clock's. The first pass counts 0.15 ns a stage,
+   more than a stage gives, so that it falls short, and a second pass fills
+   the rest with the stage delay that the first one measured (0.137 ns for
+   ``clk_fec`` in run 019).
+
+The window is 0.35 ns. Sign-off holds the registers on port paths within
+0.5 ns of the mean, and in run 016 the ``clk_fec`` spread grew by 0.2 ns from
+the clock tree stage (0.498 ns) to sign-off (0.694 ns). With 0.35 ns at the
+tree stage the same growth ends near 0.55 ns, below release 1.2's figure, and
+no register can then lie more than about 0.35 ns from the mean. Every stage
+adds a trunk net with its own windows and rule, so the window is no narrower
+than that aim needs. On run 019's sized database a window of 0.25 ns took
+325 stages for a spread of 0.285 ns, and 0.35 ns took 70 for 0.372 ns.
+
+.. list-table:: Register arrivals at the slow corner on the clock tree stage's database, run 018 and run 019 (same inputs)
+   :header-rows: 1
+
+   * - clock
+     - run 018, earliest to latest
+     - run 018, mean
+     - run 019, earliest to latest
+     - run 019, mean
+   * - ``clk_fec``
+     - 3.39 to 4.41 ns
+     - 3.92 ns
+     - 3.75 to 4.13 ns
+     - 3.90 ns
+   * - ``clk_demod``
+     - 1.40 to 1.67 ns
+     - 1.49 ns
+     - 1.39 to 1.67 ns
+     - 1.49 ns
+   * - ``ring_clk``
+     - 2.36 to 2.88 ns
+     - 2.56 ns
+     - 2.46 to 2.78 ns
+     - 2.53 ns
+
+The stage writes the figures after timing repair to
+``reports/6_cts_balance.txt``.
 
 Clock network power
 ~~~~~~~~~~~~~~~~~~~

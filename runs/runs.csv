@@ -29,3 +29,5 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 018-release-1.3-candidate,2026-12-26,df5e4f4,7_route,clk_fec,n/a,n/a,n/a,0,0,n/a,n/a,run 018d trial of the route stage on 018c's trunk stage: 0 violations; trunk report 6 layer and 1 width failures of 969
 018-release-1.3-candidate,2026-12-26,77e0f08,7_1_groute,clk_fec,1.024,0.000,0.049,0,n/a,n/a,n/a,after repair on global-route parasitics; hold at the fast corner; tree cells sized to their loads; 8 trunk diodes padded
 018-release-1.3-candidate,2026-12-26,77e0f08,6_final,clk_fec,0.614,0.000,0.016,0,0,1085793,0.519,make signoff from an empty build folder; power 16.19 mW (clock network 6.337 mW); SIGNOFF FAIL on clk_fec port skew (0.585 ns) and rebuilt views; every own check passes with the trunk report at 0 of 969
+019-tree-balance,2026-12-26,d6e0929,6_cts,clk_fec,0.877,0.000,0.038,n/a,n/a,n/a,n/a,tree balanced after the sizing (window 0.35 ns; 5 delay stages dropped and 71 added); clk_fec registers 3.750 to 4.129 ns at slow (0.379 ns); clock network estimate 6.98 mW; 1557 hold buffers; hold at the fast corner
+019-tree-balance,2026-12-26,d6e0929,7_1_groute,clk_fec,0.917,0.000,0.047,0,n/a,n/a,n/a,after repair on global-route parasitics; hold at the fast corner; 314 hold buffers; clock network estimate 6.99 mW
