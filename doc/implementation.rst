@@ -597,6 +597,15 @@ than that aim needs. On run 019's sized database a window of 0.25 ns took
 The stage writes the figures after timing repair to
 ``reports/6_cts_balance.txt``.
 
+The balance, like the sizing, works on placement parasitics, which do not
+see a trunk that has to go round a macro. In run 019 the builder's delay
+stage ``delaybuf_43_clk_fec`` stood south of the lower survivor memory and
+its loads in the channel north of it. Its net was routed over 797 um against
+185 um between its pins, and 159 registers of the Viterbi traceback arrived
+0.4 ns later than at the tree stage, so that the ``clk_fec`` register skew at
+sign-off was 0.920 ns. The port registers stayed within 0.208 ns of the mean
+(runs/021-late-branch-trial.rst).
+
 Clock network power
 ~~~~~~~~~~~~~~~~~~~
 
@@ -618,7 +627,8 @@ in sign-off on the final database, 4.0% high. The trunks read 0.35 mW high
 on placement parasitics, and the gates 0.15 mW, since their internal power
 also follows their enable pins, which keep the timer's default activity in
 the estimate. On run 018's clock tree stage the estimate gave 6.874 mW,
-against 6.337 mW in sign-off, 8.5% high.
+against 6.337 mW in sign-off, 8.5% high, and on run 019's 6.982 mW, against
+6.447 mW, 8.3% high.
 
 .. list-table:: Clock network power in run 016, sign-off, by kind of tree cell
    :header-rows: 1
