@@ -9,14 +9,14 @@ asynchronous clocks, three active-low resets and ten scan chains. The ports
 and their behaviour are given in :doc:`interface`, and the floorplan with its
 derivation in :doc:`implementation`.
 
-The figures below are those of run 016 (commit 2942db6), release 1.2. Each
+The figures below are those of run 020 (commit 37dadb1), release 1.3. Each
 table is one output of ``make records`` or of the sign-off report, named in
 its caption, so that it can be renewed from the next run.
 
 Outline
 -------
 
-.. list-table:: Outline, run 016
+.. list-table:: Outline, run 020
    :header-rows: 1
 
    * - item
@@ -52,7 +52,7 @@ Buses run in index order from the first position. Pins are 9.6 um apart on
 the south edges and 9.24 to 9.66 um on the west edges, on the track grid.
 ``records/pins.txt`` lists every pin.
 
-.. list-table:: Signal pins, ``records/pins.txt``, run 016
+.. list-table:: Signal pins, ``records/pins.txt``, run 020
    :header-rows: 1
 
    * - edge
@@ -196,7 +196,7 @@ The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, which run
 north-south over the whole L. The chip connects to them with TopMetal2
 stripes and TopVia2.
 
-.. list-table:: Supply pins, ``records/pins.txt``, run 016
+.. list-table:: Supply pins, ``records/pins.txt``, run 020
    :header-rows: 1
 
    * - net
@@ -268,25 +268,25 @@ The block's share is its static drop at the power below, with the supply held
 ideal at its 46 pin straps of each net. The chip keeps the rest for its own
 grid.
 
-.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 016
+.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 020
    :header-rows: 1
 
    * - rail
      - block
      - left to the chip
    * - ``VDD``
-     - 0.135% (1.61 mV)
-     - 2.87% (34.4 mV)
+     - 0.064% (0.763 mV)
+     - 2.94% (35.2 mV)
    * - ``VSS``
-     - 0.077% (0.919 mV)
-     - 2.92% (35.1 mV)
+     - 0.040% (0.477 mV)
+     - 2.96% (35.5 mV)
 
-Both rails have their largest drop at a clock buffer. On ``VDD`` it is the
-tree buffer ``delaybuf_37_clk_fec`` at (1963.44, 1073.01) um, and on ``VSS``
-the SRAM clock tap ``g_bank_4_u_tdi_bank_u_sram_u_macro_clock_tap_1`` at
-(2489.52, 669.45) um in the east leg. The east leg's core ends on a row
-boundary 4.2 um below the notch, so the straps reach the rails of its top
-row as well.
+On ``VSS`` the largest drop is at the clock tree buffer
+``clkbuf_6_44_0_clk_fec_regs`` at (2534.28, 661.12) um in the east leg. On
+``VDD`` it is at ``wire18397``, an ``sg13g2_buf_8`` in the repeater chain
+after ``bank_rdata[117]_reg``, at (1960.76, 1390.59) um in the west leg near
+the inner corner of the L. The east leg's core ends on a row boundary 4.2 um
+below the notch, and the straps reach the rails of its top row as well.
 
 Clocks
 ------
@@ -297,7 +297,7 @@ SDC. Skew is the spread of the insertion delay over the register clock pins
 of a clock. Every SRAM clock pin is tapped ahead of its interface registers
 on purpose, so it is given apart and is not part of the skew.
 
-.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 016
+.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 020
    :header-rows: 1
 
    * - clock
@@ -307,51 +307,51 @@ on purpose, so it is given apart and is not part of the skew.
      - SRAM clock pins (min, mean, max)
    * - ``clk_fec``
      - slow
-     - 2.176, 2.444, 2.871
-     - 0.694
-     - 1.418, 1.664, 1.857
+     - 3.001, 3.217, 3.921
+     - 0.920
+     - 2.238, 2.534, 2.859
    * - ``clk_fec``
      - typ
-     - 1.430, 1.588, 1.856
-     - 0.427
-     - 0.925, 1.085, 1.192
+     - 1.851, 1.975, 2.390
+     - 0.539
+     - 1.378, 1.559, 1.740
    * - ``clk_fec``
      - fast
-     - 1.000, 1.108, 1.289
-     - 0.289
-     - 0.649, 0.763, 0.827
+     - 1.189, 1.276, 1.532
+     - 0.344
+     - 0.897, 1.013, 1.116
    * - ``clk_demod``
      - slow
-     - 1.153, 1.225, 1.333
-     - 0.180
+     - 1.241, 1.343, 1.516
+     - 0.275
      -
    * - ``clk_demod``
      - typ
-     - 0.739, 0.787, 0.858
-     - 0.119
+     - 0.765, 0.829, 0.933
+     - 0.168
      -
    * - ``clk_demod``
      - fast
-     - 0.498, 0.533, 0.582
-     - 0.084
+     - 0.492, 0.533, 0.594
+     - 0.102
      -
    * - ``ring_clk``
      - slow
-     - 1.514, 1.577, 1.719
-     - 0.205
+     - 1.850, 1.981, 2.253
+     - 0.403
      -
    * - ``ring_clk``
      - typ
-     - 0.975, 1.023, 1.124
-     - 0.150
+     - 1.144, 1.214, 1.371
+     - 0.227
      -
    * - ``ring_clk``
      - fast
-     - 0.671, 0.707, 0.782
-     - 0.110
+     - 0.743, 0.779, 0.868
+     - 0.126
      -
 
-.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 016
+.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 020
    :header-rows: 1
 
    * - clock
@@ -366,12 +366,12 @@ on purpose, so it is given apart and is not part of the skew.
    * - ``clk_fec``
      - 7,839
      - 12
-     - 8 to 18
-     - 2,288
+     - 10 to 19
+     - 2,342
      - 144
-     - 812
+     - 866
      - 1,621
-     - 138.3, 128.6, 119.0 fF
+     - 129.1, 118.9, 108.8 fF
    * - ``clk_demod``
      - 758
      - 0
@@ -380,7 +380,7 @@ on purpose, so it is given apart and is not part of the skew.
      - 17
      - 95
      - 189
-     - 121.5, 116.3, 111.5 fF
+     - 94.7, 87.7, 80.8 fF
    * - ``ring_clk``
      - 521
      - 0
@@ -389,18 +389,18 @@ on purpose, so it is given apart and is not part of the skew.
      - 2
      - 74
      - 124
-     - 136.9, 127.3, 117.9 fF
+     - 127.9, 117.8, 107.9 fF
 
 Levels count the buffers and clock gates from the port to a clock pin. A
 trunk net drives further tree cells and a leaf net only register and SRAM
-clock pins. The trees also hold 279, 88 and 52 dummy loads of the tree
+clock pins. The trees also hold 301, 90 and 52 dummy loads of the tree
 builder, which are not counted as buffers. The port load is the pin and
 wire capacitance that the chip's clock driver sees.
 
 Every trunk net carries the rule ``clock_trunk``, which doubles width and
 spacing on Metal2 to Metal5, and runs on Metal4 and Metal5. Narrower wire
 and other layers are allowed only within 1.68 um of a pin of the net. The
-trunk report (``trunk_report.txt``) passes, with none of the 981 trunk nets
+trunk report (``trunk_report.txt``) passes, with none of the 1,035 trunk nets
 failing the width or the layer check.
 
 The chip must give each clock port:
@@ -453,7 +453,7 @@ every clock runs at 25 MHz (40 ns), and ``scan_en`` and ``test_mode`` are
 both 1. In mission mode both are 0. ``test_mode`` also bypasses the reset
 synchronizers, so the reset ports must be held high while the chains shift.
 
-.. list-table:: Scan chains, ``scan_chains.txt``, run 016
+.. list-table:: Scan chains, ``scan_chains.txt``, run 020
    :header-rows: 1
 
    * - chains
@@ -483,7 +483,7 @@ wrappers.
 Timing
 ------
 
-.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 016
+.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 020
    :header-rows: 1
 
    * - mode
@@ -491,24 +491,26 @@ Timing
      - ``clk_demod``
      - ``ring_clk``
    * - ``func``
-     - +0.847
-     - +5.599
-     - +9.024
+     - +0.575
+     - +5.817
+     - +8.591
    * - ``shift``
-     - +20.654
-     - +21.059
-     - +21.238
+     - +20.483
+     - +21.050
+     - +21.095
 
-The worst hold slack at the fast corner is +0.021 ns in both modes, on
+The worst hold slack at the fast corner is +0.020 ns in both modes, on
 ``clk_fec`` (``records/paths_hold_fast_MODE.txt``). The five worst
-``clk_fec`` setup paths start at the column select ``ti_col_sel[3]_reg``
-and end in ``tdi_transpose_in``. The worst ``clk_demod`` and ``ring_clk``
-paths in ``func``, and every worst path in ``shift``, are port paths. The
-worst hold path is a scan hop into the scan data input of a flop, and so
-are three more of the five worst. The other one is a functional path from
-``dp_soft[15]_reg`` to ``u_vit_decoder.in_soft[15]_reg`` with a slack of
-0.029 ns. The record names what limits each of the five worst paths by a
-rule on its start and end points, which is printed with it.
+``clk_fec`` setup paths start at the column select ``ti_col_sel[3]_reg``.
+Four of them end in ``u_tdi_transpose_in`` and one in ``u_cu_filter``
+(``emit_index[11]_reg``). The worst ``clk_demod`` and ``ring_clk`` paths in
+``func``, and every worst path in ``shift``, are port paths. The worst hold
+path is the functional path from ``dp_soft[15]_reg`` to
+``u_vit_decoder.in_soft[15]_reg``. The next four are at 0.051 ns: two scan
+hops into the scan data input of a flop, one path from a bank address
+register to the address pin of its SRAM, and one more functional path. The
+record names what limits each of the five worst paths by a rule on its start
+and end points, which is printed with it.
 
 Area and power
 --------------
@@ -518,27 +520,27 @@ test on the final netlist at the signed-off periods and counts the toggles
 of every pin, and the power follows from that activity at the typical corner
 with the extracted parasitics.
 
-.. list-table:: Area and power, ``records/area_power.txt``, run 016
+.. list-table:: Area and power, ``records/area_power.txt``, run 020
    :header-rows: 1
 
    * - figure
      - value
    * - standard-cell area, without fill
-     - 1,166,506.8 um2
+     - 1,083,984.2 um2
    * - macro area
      - 2,787,895.6 um2
    * - hold buffers (``sg13g2_dlygate4sd3_1``)
-     - 1,692, 27,629.7 um2 (2.4% of the cell area)
+     - 1,988, 32,463.2 um2 (3.0% of the cell area)
    * - power, typical corner, ``func``, 25.29 ms of ``workload``
-     - 25.07 mW
+     - 16.30 mW
    * - internal, switching, leakage
-     - 19.862, 5.181, 0.026 mW
+     - 12.431, 3.844, 0.023 mW
    * - clock network, sequential, combinational, macros
-     - 15.125, 9.575, 0.352, 0.018 mW
+     - 6.447, 9.482, 0.351, 0.018 mW
 
 Hold buffers are the instances named ``hold<N>`` by the timing repair and
 the hold ECO. The record checks their count against the repair logs of the
-clock tree, global routing and hold ECO stages (1,424, 215 and 53).
+clock tree, global routing and hold ECO stages (1,557, 314 and 117).
 
 Hand-off views
 --------------
@@ -591,8 +593,8 @@ From a clean checkout with the tools of the README:
    make records      # the closure record of the final stage
    make records-negative
 
-The stages of ``make signoff`` took about an hour at 4 threads in run 014,
-and the sign-off command and the project's checks take about another hour.
+The stages of ``make signoff`` took 54 minutes at 4 threads in run 020, and
+the sign-off command and the project's checks took another 55 minutes.
 ``make records`` reads the final database, its SPEFs, both SDCs, the repair
 logs and the sign-off report, builds nothing and takes about 4 minutes.
 ``BUILD`` and ``SIGNOFF_OUT`` move the build and sign-off folders.
@@ -600,7 +602,15 @@ logs and the sign-off report, builds nothing and takes about 4 minutes.
 Open points
 -----------
 
-* The fast-corner hold slack is 21 ps, on a scan hop.
+* The fast-corner hold slack is 20 ps, on the functional path from
+  ``dp_soft[15]_reg`` to ``u_vit_decoder.in_soft[15]_reg``.
+* The ``clk_fec`` register skew at the slow corner is 0.920 ns. One trunk
+  net, ``delaynet_43_clk_fec``, runs 797 um round the lower survivor memory
+  against the 185 um that placement estimated, and 159 registers of the
+  Viterbi traceback arrive about 0.4 ns late. The port registers stay within
+  0.208 ns of the mean, and sign-off allows 0.5 ns. The cause and a stopped
+  trial of a fix are recorded in the run record "Run 021: the late branch
+  behind the survivor memory (trial, stopped)".
 * The drop is static, at the average power of one bench run. Dynamic drop
   is not analysed.
 * The SRAMs add 0.018 mW by the kit's Liberty, which looks low for nine

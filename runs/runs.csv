@@ -31,3 +31,6 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 018-release-1.3-candidate,2026-12-26,77e0f08,6_final,clk_fec,0.614,0.000,0.016,0,0,1085793,0.519,make signoff from an empty build folder; power 16.19 mW (clock network 6.337 mW); SIGNOFF FAIL on clk_fec port skew (0.585 ns) and rebuilt views; every own check passes with the trunk report at 0 of 969
 019-tree-balance,2026-12-26,d6e0929,6_cts,clk_fec,0.877,0.000,0.038,n/a,n/a,n/a,n/a,tree balanced after the sizing (window 0.35 ns; 5 delay stages dropped and 71 added); clk_fec registers 3.750 to 4.129 ns at slow (0.379 ns); clock network estimate 6.98 mW; 1557 hold buffers; hold at the fast corner
 019-tree-balance,2026-12-26,d6e0929,7_1_groute,clk_fec,0.917,0.000,0.047,0,n/a,n/a,n/a,after repair on global-route parasitics; hold at the fast corner; 314 hold buffers; clock network estimate 6.99 mW
+019-tree-balance,2026-12-26,d6e0929,6_final,clk_fec,0.575,0.000,0.020,0,n/a,1083984,0.519,make views in the project's tree from an empty build folder; its Liberty views went into views/ for commit 37dadb1; sign-off's slack clocks and power alone: pass; clk_fec port skew 0.208 ns; power 16.30 mW
+020-release-1.3,2026-12-26,37dadb1,6_final,clk_fec,0.575,0.000,0.020,0,0,1083984,0.519,release 1.3: make signoff from an empty build folder in a clean clone; SIGNOFF PASS with 29 checks and every own check; power 16.30 mW (clock network 6.447 mW); clk_fec port skew 0.208 ns; register skew 0.920 ns at slow; 1988 hold buffers
+021-late-branch-trial,2026-12-26,37dadb1,7_1_groute,clk_fec,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial from run 019's clock tree stage: tree cells sized again on global-route parasitics raised 11 (delaybuf_43_clk_fec among them); five tries stopped at the next repair with EST-0104; not in the flow
