@@ -1009,10 +1009,10 @@ sign-off installation, so the shipped SDC of each mode is written by ``write_sdc
 the mode's SDC is read on the final database with the three corners and their
 SPEFs loaded and the clocks propagated. Each budget then stands as a number
 with a ``-reference_pin`` on the register whose clock arrival lies nearest
-the mean at every corner. In run 016 these are
-``u_depuncture.g_slot[3].slot_bits[36]_reg/CLK`` for ``clk_fec``,
-``u_sb_fifo.g_entry[10].word[23]_reg/CLK`` for ``clk_demod`` and
-``u_cfg_sync.xfer_table[31]_reg/CLK`` for ``ring_clk``. The comments of the
+the mean at every corner. In run 020 these are
+``u_tdi_transpose_out.column[683]_reg/CLK`` for ``clk_fec``,
+``u_sb_fifo.g_entry[2].word[33]_reg/CLK`` for ``clk_demod`` and
+``u_ring_regs.g_row[0].field[16]_reg/CLK`` for ``ring_clk``. The comments of the
 mode SDCs do not survive, and the early derates of cells and nets are
 written as one command.
 
@@ -1027,7 +1027,7 @@ from a ``clk_fec`` register or SRAM clock pin to a register, SRAM or clock
 gate on ``clk_fec``, input paths from every input port but the clocks, and
 output paths to every output port.
 
-.. list-table:: ``func``, worst setup and hold slack (ns) with the mode SDC and with the shipped one, run 016
+.. list-table:: ``func``, worst setup and hold slack (ns) with the mode SDC and with the shipped one, run 020
    :header-rows: 1
 
    * - corner
@@ -1036,28 +1036,28 @@ output paths to every output port.
      - shipped SDC
    * - slow
      - registers
-     - 0.847, 0.155
-     - 0.847, 0.155
+     - 0.575, 0.055
+     - 0.575, 0.055
    * - slow
      - inputs
-     - 3.310, 0.297
-     - 3.313, 0.295
+     - 2.858, 0.191
+     - 2.859, 0.189
    * - slow
      - outputs
-     - 4.377, 0.438
-     - 4.374, 0.440
+     - 4.242, 0.307
+     - 4.241, 0.308
    * - fast
      - registers
-     - 7.280, 0.021
-     - 7.280, 0.021
+     - 7.195, 0.020
+     - 7.195, 0.020
    * - fast
      - inputs
-     - 5.171, 0.071
-     - 5.171, 0.071
+     - 5.059, 0.065
+     - 5.061, 0.063
    * - fast
      - outputs
-     - 5.612, 0.139
-     - 5.612, 0.139
+     - 5.539, 0.081
+     - 5.536, 0.083
 
 Liberty
 ~~~~~~~
@@ -1066,10 +1066,10 @@ Each Liberty view is written by ``write_timing_model`` in a session with one
 corner and its SPEF, because with several loaded every view takes the slow
 clock-to-output. The SDC's driving cells are left out there, since the model
 would count the clock port's driving cell into every arc. The models carry
-no derate. In run 016 at the slow corner, ``clk_fec`` to a rising
-``msc_valid`` into 20 fF is 2.799 ns in the model (timed by ``sta`` on a
-wrapper, ``records/views_slow.txt``), against 2.750 ns timed on the database
-without derates and 3.048 ns with the SDC's. The chip must therefore apply its
+no derate. In run 020 at the slow corner, ``clk_fec`` to a rising
+``msc_valid`` into 20 fF is 3.604 ns in the model (timed by ``sta`` on a
+wrapper, ``records/views_slow.txt``), against 3.555 ns timed on the database
+without derates and 3.948 ns with the SDC's. The chip must therefore apply its
 own OCV and aging derates to the block as to any cell.
 
 Stages

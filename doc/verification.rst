@@ -421,13 +421,13 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
    * - target
      - script
      - measures
-     - run 016
+     - run 020
    * - ``check-clock-slew``
      - ``checks/clock_slew.tcl``
      - slew at every pin of the clock trees (buffers, gates, macro and
        register clock pins) at each corner and mode, in a session each,
        against 0.6 ns
-     - pass, worst 0.242 ns at the slow corner
+     - pass, worst 0.383 ns at the slow corner
    * - ``check-trunks``
      - ``checks/trunk_report.py``
      - rule, routed length and narrowest width of every trunk net on every
@@ -435,7 +435,7 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
        each pin of the net (derived in the implementation document): width
        fails on wire below twice its layer's default width, and layer on
        wire off Metal4 and Metal5
-     - pass, width 0 and layer 0 of 981 nets
+     - pass, width 0 and layer 0 of 1,035 nets
    * - ``check-tm2``
      - ``checks/tm2_spacing.py``
      - the block's own TopMetal2 use and the kit's TM2.bR spacing in the GDS
