@@ -236,8 +236,9 @@ Release check
 
 ``signoff run signoff/baguala_fec.toml --release -j 8`` was then run in the
 project's own tree at commit c6e7896, which differs from the release commit
-only in records and documents, with its build folder linked to run 020's. It
-passed from 00:35 to 01:12:
+only in records and documents, with the README's edits for this release not
+yet committed and the build folder linked to run 020's. It passed from 00:35
+to 01:12:
 
 .. code-block:: text
 
