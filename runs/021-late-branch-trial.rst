@@ -68,13 +68,64 @@ after it, ``repair_timing -hold``:
    tree cells raised at global route: 11
    [ERROR EST-0104] inconsistent parasitics state
 
-The trial was stopped there, and nothing of it is in the flow. Release 1.3
-(run 020) is built without it.
+The step was then run in a session of its own on run 019's clock tree
+database: global routing, the sizing on global-route parasitics (the same 11
+cells, ``delaybuf_43_clk_fec`` to ``sg13g2_buf_8``), legalization, and a new
+``6_cts.odb``. The flow's global routing stage, trunk stage, route stage and
+hold ECO then ran on it unchanged, at 4 threads.
+
+.. code-block:: text
+
+   tree cells raised at global route: 11
+   route_trunks: round 4 saved, 0 violations, 0 trunks left to the route stage
+   route: the router ended with 0 violations
+   route_opens: PASS every net is one piece of wire that reaches each of its pins
+   eco: 85 delay cells added, 170 nets routed again
+   eco: the router ended with 0 violations, 1 nets break the antenna rule
+   eco: the routed ECO is not clean
+
+.. list-table:: Run 019 (as released in run 020) and the trial, slow corner
+   :header-rows: 1
+
+   * - figure
+     - run 019
+     - trial
+   * - ``delaybuf_43_clk_fec`` slew, global-route parasitics
+     - 0.293 ns (``sg13g2_buf_2``)
+     - 0.090 ns (``sg13g2_buf_8``)
+   * - ``clk_fec`` registers at global route, min / mean / max
+     - 2.919 / 3.126 / 3.658 ns
+     - 2.919 / 3.121 / 3.435 ns
+   * - setup and hold after repair at global route
+     - +0.917, +0.056 ns
+     - +0.958, +0.129 ns
+   * - hold buffers at global route, and delay cells of the ECO
+     - 314, 117
+     - 300, 85
+   * - ``clk_fec`` registers on the route stage's extraction, min / mean / max
+     - 3.001 / 3.217 / 3.921 ns
+     - 3.000 / 3.196 / 3.623 ns
+   * - ``clk_fec`` register skew there
+     - 0.921 ns
+     - 0.623 ns
+   * - setup and hold after the ECO, slow and fast
+     - +0.575, +0.055 / +0.020 ns
+     - +0.564, +0.096 / +0.050 ns
+
+The register figures at global route come from a fresh global route of each
+stage database, those on the extraction from the ECO stage's own SPEF of
+the routed database. The skew falls below release 1.2's 0.694 ns, and both
+hold margins grow. The trial stopped at the ECO, where the trunk
+``clock_group_80`` broke the antenna rule after the ECO's route (cumulative
+ratio 324 against 200 on Metal4, at a ``ring_clk`` tree buffer's input). That
+trunk had been left to the route stage by rounds 1 and 3 and rerouted by
+round 4, as in runs 019 and 020, where it ended clean. Nothing of the trial is in the flow, and release 1.3 (run 020)
+is built without it.
 
 Next step
 ---------
 
-Either the sizing on global-route parasitics in a session of its own, ahead of
-the global routing stage (size, legalize, save, and let the stage route
-anew), or a check in the clock tree stage that keeps a tree cell on the same
-side of a macro as its loads. Both need a full run and a new release.
+Put the sizing on global-route parasitics at the end of the clock tree stage,
+after its last repair, where no repair follows it in the session, and find
+why ``clock_group_80`` breaks the antenna rule after the ECO in this layout.
+Then a full run and a new release.

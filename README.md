@@ -120,8 +120,11 @@ Nothing stands in `signoff/pending`. The `clk_fec` register skew at the slow
 corner is 0.920 ns in release 1.3, against 0.694 ns in release 1.2, because
 one trunk net runs round the lower survivor memory and its 159 Viterbi
 traceback registers arrive 0.4 ns late. The port registers stay within
-0.208 ns of the mean. The cause and a stopped trial are recorded in
-`runs/021-late-branch-trial.rst`. The fast-corner hold slack is 20 ps.
+0.208 ns of the mean. The cause is recorded in
+`runs/021-late-branch-trial.rst`, with a trial that sizes the tree cells again
+on global-route parasitics. It brought the skew to 0.623 ns on the route
+stage's extraction but stopped at the hold ECO on one trunk that broke the
+antenna rule, so it is not in the flow. The fast-corner hold slack is 20 ps.
 The clock tree sizing and balance are recorded in
 `runs/017-tree-cell-sizes.rst`, `runs/018-release-1.3-candidate.rst` and
 `runs/019-tree-balance.rst`, the trunk work before them in
