@@ -108,14 +108,14 @@ hold ECO then ran on it unchanged, at 4 threads.
    * - ``clk_fec`` register skew there
      - 0.921 ns
      - 0.623 ns
-   * - setup and hold after the ECO, slow and fast
-     - +0.575, +0.055 / +0.020 ns
+   * - setup, and hold at slow and fast, in the ECO stage's report
+     - +0.575, +0.054 / +0.051 ns
      - +0.564, +0.096 / +0.050 ns
 
 The register figures at global route come from a fresh global route of each
 stage database, those on the extraction from the ECO stage's own SPEF of
-the routed database. The skew falls below release 1.2's 0.694 ns, and both
-hold margins grow. The trial stopped at the ECO, where the trunk
+the routed database. The skew falls below release 1.2's 0.694 ns, and the
+hold margin at the slow corner grows. The trial stopped at the ECO, where the trunk
 ``clock_group_80`` broke the antenna rule after the ECO's route (cumulative
 ratio 324 against 200 on Metal4, at a ``ring_clk`` tree buffer's input). That
 trunk had been left to the route stage by rounds 1 and 3 and rerouted by
