@@ -487,8 +487,8 @@ Resets
    * - ``rst_fec_n``
      - clears every ``clk_fec`` register and the overflow status; the write
        side drops words until it has seen the release through its
-       ``sync_2ff``, which takes words again from two ``clk_fec`` and three
-       ``clk_demod`` cycles after ``fec_rst_n`` rises
+       ``sync_2ff`` and takes the first word on the second ``clk_demod`` edge
+       after the second ``clk_fec`` edge after ``fec_rst_n`` rises
    * - both
      - also clear both pointers and both pointer synchronizers
 

@@ -133,13 +133,15 @@ every CIF.
 
 The decoder sustains any input in which every window of n ``clk_demod``
 cycles holds at most 32 + n/40 words. Every word sent counts, whether its CU
-is selected or not. A selected CU that is not sent counts as eight words at
-the first word sent after it, since the decoder only then knows of the gap
-and processes the CU as erasures. A source that leaves out k selected CUs
-must therefore pause for about 320 k cycles after the next word. A DAB mode
-I demodulator sends all 864 CUs of a CIF, one word every 227 cycles on
-average. A word that finds the
-input FIFO full is dropped and sets the sticky status ``fifo_overflow``.
+is selected or not. Equivalently, the source holds a credit of at most 32
+words that grows by one every 40 cycles. A word takes one word of credit, and
+eight more for each selected CU before it that was not sent whole, since the
+decoder only then knows of the gap and processes the CU as erasures. A word
+is sent only when the credit covers it, or, if it costs more than 32, when
+the credit is full, which the word then leaves negative (about 320 k cycles
+of pause for k CUs). A DAB mode I demodulator sends all 864 CUs of a CIF, one
+word every 227 cycles on average. A word that finds the input FIFO full is
+dropped and sets the sticky status ``fifo_overflow``.
 
 Deviations are handled as follows:
 
@@ -288,6 +290,7 @@ rises (see the table of first transfers below).
      - effect elsewhere
    * - ``demod_rst_n``
      - input registers and the FIFO write side's state except its pointer
+       and the overflow flag
      - words are dropped while it is low; the decoder drops all words up to
        the next ``sb_cif_start`` after it, restarts the time deinterleaver
        there and mutes the output for 15 CIFs
@@ -353,7 +356,8 @@ rising edge after the port rises.
        edge
      - word on the second ``clk_demod`` edge
    * - both
-     - the later of the two rows above
+     - the later of the two rows above and the fourth ``clk_demod`` edge
+       after the first of the two ports rises
      - word on the second ``clk_demod`` edge
    * - ``ring_rst_n``
      - bit or strobe on the third ``ring_clk`` edge

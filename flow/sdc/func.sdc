@@ -67,7 +67,7 @@ set_input_delay {*}$fec_outside 0.0 [get_ports fec_rst_n]
 set_input_delay {*}$demod_outside 0.0 [get_ports demod_rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 
-# A reset port is asynchronous to every register it reaches, and either reset also clears both fifo pointers.
+# A reset port is asynchronous to every register it reaches, and the fifo pointers are cleared only while both resets are low.
 # Its assertion is bounded by the shortest clk_fec period, so it reaches every register within one cycle of any domain.
 set_max_delay -ignore_clock_latency 11.428 -from [get_ports {fec_rst_n demod_rst_n ring_rst_n}]
 # The reset ports have no hold requirement, since release is synchronized inside.
