@@ -19,6 +19,7 @@
     "rtl/vit_bmu.sv",
     "rtl/vit_acs.sv",
     "rtl/vit_pmu.sv",
+    "rtl/vit_best_state.sv",
     "rtl/vit_survivor.sv",
     "rtl/vit_traceback.sv",
     "rtl/vit_decoder.sv",

@@ -52,14 +52,14 @@ Data flows in one direction, from the input FIFO to the two outputs.
      -
    * - ``vit_decoder``
      - holds ``vit_bmu``, ``vit_acs`` (x ``ACS_UNITS``), ``vit_pmu``,
-       ``vit_survivor`` and ``vit_traceback``
+       ``vit_best_state``, ``vit_survivor`` and ``vit_traceback``
      - two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - ``descramble``
      - energy-dispersal PRBS, byte packing
      -
    * - ``msc_out``
      - output FIFO for audio and data bytes
-     - 64 bytes, flops
+     - 64 bytes (128 at 32 units), flops
    * - ``forney_deint``
      - I=12, M=17 convolutional deinterleaver, packet sync
      - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
@@ -966,8 +966,12 @@ states 0 to 31 to the first ``RM_IHPSG13_2P_256x32_c2_bm_bist``, states 32 to
 
 Traceback runs on blocks. Steps are numbered from 0 at the start of the frame.
 When step t has been decided, with t + 1 a multiple of 64, t + 1 >= 128 and
-t < N - 1, a traceback starts at step t in state 0 and goes back to step
-t - 127; the decoded bits of steps t - 127 to t - 64 are delivered. When the
+t < N - 1, a traceback starts at step t in the state with the smallest path
+metric after step t and goes back to step t - 127; the decoded bits of steps
+t - 127 to t - 64 are delivered. Metrics are compared modulo 2048 as in the
+add-compare-select, and of equal metrics the lowest state is taken. A start in
+a fixed state needs more than 64 steps to merge with the decoded path at the
+punctured rates of up to 8/9, so error-free frames would decode wrongly. When the
 last step (t = N - 1) has been decided, a traceback starts at step N - 1 in
 state 0, which is exact since the frame is terminated, and goes back to the
 first step not yet delivered; the decoded bits of that step up to step N - 7
@@ -1039,14 +1043,20 @@ on ``ts_*``. The codeword buffer holds two codewords in the
 Audio and data output
 ---------------------
 
-``msc_out`` holds 64 bytes with their tags. A byte that finds it full is
-dropped and counts an overrun. A traceback pass delivers its 64 bits on
-consecutive cycles, a byte every 8 cycles, and passes come once every 64 steps
-(256 cycles at 16 units), with a frame's last pass holding up to 122 bits. For
-frames of 198 to 16,902 steps decoded back to back, at most 58 bytes leave in
-any 1,500 cycles (from the pass schedule of :doc:`viterbi`), against 65 places
-(64 in the buffer and one on the port), so ``msc_ready`` may stay low for
-1,500 ``clk_fec`` cycles (17 us) without loss.
+``msc_out`` holds 64 bytes with their tags at 8 and 16 units and 128 at 32
+units. A byte that finds it full is dropped and counts an overrun. A traceback
+pass delivers its 64 bits on consecutive cycles, a byte every 8 cycles, and
+passes come once every 64 steps (256 cycles at 16 units), with a frame's last
+pass holding up to 122 bits. For frames of 198 to 16,902 steps decoded back to
+back at 16 units, at most 58 bytes leave in any 1,500 cycles (from the pass
+schedule of :doc:`viterbi`), against 65 places (64 in the buffer and one on
+the port), so ``msc_ready`` may stay low for 1,500 ``clk_fec`` cycles (17 us)
+without loss. At 8 units the steps come at half that rate. At 32 units a step
+takes 2 cycles, and 198-step frames decoded back to back deliver 24 bytes
+every 396 cycles. The bytes that leave in 1,500 cycles are bounded by the
+steps decided in that time and in the 453 cycles before it that a step can
+wait for its pass and bank (127 steps, a 128-read pass and a bank of 64
+bits), (1,500 + 453) / 2 / 8 = 122 bytes, against 129 places.
 
 Rates and sizes
 ---------------
@@ -1084,13 +1094,13 @@ Rates and sizes
      - 4 x 14
    * - survivor depth
      - 256 steps
-     - a block traceback reads 128 steps while at most 32 new steps are
+     - a block traceback reads 128 steps while at most 33 new steps are
        written, and the final traceback of a frame at most 128
    * - Forney memory
      - 561 words
      - 17 x (0 + 1 + ... + 11) = 1,122 bytes
    * - msc_out FIFO
-     - 64 bytes
+     - 64 bytes, 128 at 32 units
      - 1,500 cycles of ``msc_ready`` low
 
 Clocks, resets and modes

@@ -33,12 +33,15 @@ and the figures below are for 16 unless stated.
    * - ``vit_pmu``
      - the 64 path metrics, the shuffle between units, frame start values
      - 704 flops
+   * - ``vit_best_state``
+     - state with the smallest path metric after each step
+     - 42 flops
    * - ``vit_survivor``
      - decisions of a step, survivor write, survivor read port
      - 64 flops, two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - ``vit_traceback``
-     - traceback jobs, read pipeline, order reversal, bit output
-     - 338 flops
+     - traceback jobs, start states, read pipeline, order reversal, bit output
+     - 371 flops
 
 Ports
 -----
@@ -244,6 +247,19 @@ with the two metrics exchanged for y = 1, all modulo 2048. It takes m1 when
 difference is formed as PM(P1) - PM(P0) + D in carry-save form beside the two
 adders, and only its top bit is resolved.
 
+Best state
+----------
+
+``vit_best_state`` finds, for every step, the state with the smallest path
+metric, which is where a block traceback starts. In the cycle after each ACS
+cycle, ``vit_pmu`` gives the ``ACS_UNITS`` metrics written on the edge before,
+which stay in their slots for that cycle. They are taken in unit order, which
+is rising state order, through a tree of modulo-2048 comparisons in which a
+tie keeps the left input, and the result is registered. In the next cycle it
+is merged with the best of the step's earlier cycles, comparing metric and
+then state. The best state of step t is therefore known in the second cycle
+after the last ACS cycle of step t, as ``best_valid`` and ``best_state``.
+
 Survivor memory
 ---------------
 
@@ -284,9 +300,12 @@ is queued at a count of 128, so a block job is exactly the case t + 1 >= 128
 with t + 1 a multiple of 64, and a final job reads back to the first
 undelivered step.
 
-A job runs as one or two passes. Every pass starts in state 0 at step t and
-reads R steps back, one per cycle, and keeps the decoded bits of its last
-reads. A final job that keeps more than 64 bits (R > 70) is run twice. The
+A job runs as one or two passes. Every pass starts at step t and reads R
+steps back, one per cycle, and keeps the decoded bits of its last reads. A
+block job starts in its best state, which is written into its queue entry
+when ``best_valid`` comes two cycles after the job is queued, and the job
+cannot start before then. A final job starts in state 0 and can start at
+once. A final job that keeps more than 64 bits (R > 70) is run twice. The
 first pass reads R steps and keeps the oldest 64 bits, and the second reads
 R - 64 steps and keeps the remaining R - 70. Both passes follow the same path,
 so the bits equal those of one traceback from t, and every pass fits one
@@ -307,8 +326,8 @@ so the bits equal those of one traceback from t, and every pass fits one
        S(i)[5] is the decoded bit of step i, and S(i - 1) = {S(i)[4:0], d}
        is registered
 
-The state register is cleared on the edge that ends the issue cycle of a
-pass's first read, so passes follow each other without a gap. A pass starts
+The state register takes the pass's start state on the edge that ends the
+issue cycle of its first read, so passes follow each other without a gap. A pass starts
 when a job waits, the issue stage is idle or issuing its last read, and the
 pass's reorder bank is free.
 
@@ -320,8 +339,8 @@ first bit of a frame's first pass and ``bit_last`` on the last bit of its
 final pass.
 
 A pass of R reads that finds the engine and its bank free puts its first bit
-on ``bit_valid`` R + 5 cycles after the last ACS cycle of step t (133 cycles
-for a block).
+on ``bit_valid`` R + 7 cycles after the last ACS cycle of step t for a block
+job (135 cycles) and R + 5 cycles for a final job.
 
 Flow control
 ------------
@@ -351,20 +370,20 @@ steps. While a pass runs, the slots in use are the steps that it reads and the
 steps started since its job was queued. With 16 units and steps back to back:
 
 * A block job finds the engine free, because the block jobs of a frame are
-  256 cycles apart and a block pass takes 128. Its last read is issued 129
+  256 cycles apart and a block pass takes 128. Its last read is issued 131
   cycles after the job is queued. In that time at most 33 steps start, so at
   most 128 + 33 = 161 slots are in use.
 * A final job queued j steps after a block job of its frame (j = 1 to 64)
   waits for that pass and then reads the 64 + j steps above the block's
-  release point. It is done 194 - 3j cycles after it was queued, so at most
-  64 + j + (194 - 3j) / 4 + 1 < 130 slots are in use. A final job with no
+  release point. It is done 196 - 3j cycles after it was queued, so at most
+  64 + j + (196 - 3j) / 4 + 1 < 130 slots are in use. A final job with no
   block job before it finds the engine free and reads at most 128 steps,
   which again gives 161.
 * The second pass of a split final job reads at most 64 steps above a release
   point that has moved up by 64.
 * A frame queues its first job 4 min(N, 128) cycles after the previous frame
   ended. For frames of at least 49 steps the previous frame's passes, at most
-  128 + 64 + 2 cycles, are done by then.
+  128 + 64 + 4 cycles, are done by then.
 
 At most 161 of the 256 slots are in use, so the survivor memory never stops a
 stream of steps at 16 units. Runs of shorter frames can make jobs wait for
@@ -372,13 +391,13 @@ each other. With frames of 1 to 30 steps mixed with long ones, at most 174
 slots were used.
 
 At 8 units a block pass holds at most 128 + 17 slots. At 32 units it holds
-128 + 65, and the traceback engine is busy for about 2N - 64 of the 2N cycles
+128 + 66, and the traceback engine is busy for about 2N - 64 of the 2N cycles
 of a frame of N steps, so it keeps up with frames of a few hundred steps.
 
 Job queue
 ~~~~~~~~~
 
-The engine needs at most 128 + 64 + 2 cycles for the jobs at the end of one
+The engine needs at most 128 + 64 + 4 cycles for the jobs at the end of one
 frame. The queue fills only if more than four frames end in that time, which
 takes frames shorter than 12 steps at 16 units. A frame of the smallest
 DAB protection profile has 198 steps.

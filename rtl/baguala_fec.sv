@@ -397,7 +397,10 @@ module baguala_fec #(
   );
 
   // audio and data output
-  msc_out u_msc_out (
+  // 64 bytes cover 1,500 cycles of msc_ready low up to 16 units, 32 units deliver twice as fast
+  msc_out #(
+    .DEPTH(ACS_UNITS > 16 ? 128 : 64)
+  ) u_msc_out (
     .clk       (clk_fec),
     .rst_n     (rst_fec_n),
     .scan_en   (scan_en),

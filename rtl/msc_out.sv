@@ -1,4 +1,6 @@
-module msc_out (
+module msc_out #(
+  parameter int DEPTH = 64
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -12,28 +14,30 @@ module msc_out (
   output logic ev_overrun
 );
 
-  logic [6:0] write_ptr;
-  logic [6:0] read_ptr;
-  logic       empty;
-  logic       full;
-  logic       push;
-  logic       pop;
-  logic [9:0] entries [64];
+  localparam int ADDR_BITS = $clog2(DEPTH);
+
+  logic [ADDR_BITS:0]   write_ptr;
+  logic [ADDR_BITS:0]   read_ptr;
+  logic                 empty;
+  logic                 full;
+  logic                 push;
+  logic                 pop;
+  logic [9:0]           entries [DEPTH];
 
   assign empty = write_ptr == read_ptr;
-  // full is taken before this edge's pop, so a byte that meets 64 entries is dropped even while one leaves
-  assign full = (write_ptr[6] != read_ptr[6]) & (write_ptr[5:0] == read_ptr[5:0]);
+  // full is taken before this edge's pop, so a byte that meets a full buffer is dropped even while one leaves
+  assign full = (write_ptr[ADDR_BITS] != read_ptr[ADDR_BITS]) & (write_ptr[ADDR_BITS-1:0] == read_ptr[ADDR_BITS-1:0]);
   assign push = byte_valid & ~full;
   assign pop = ~empty & (~msc_valid | msc_ready);
 
   // storage
-  for (genvar i = 0; i < 64; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic       entry_clk;
     logic [9:0] entry;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (push & (write_ptr[5:0] == 6'(i))),
+      .enable     (push & (write_ptr[ADDR_BITS-1:0] == ADDR_BITS'(i))),
       .test_enable(scan_en),
       .rst_n      (rst_n),
       .gated_clk  (entry_clk)
@@ -52,10 +56,10 @@ module msc_out (
       read_ptr <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 7'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 7'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
     end
   end
@@ -76,7 +80,7 @@ module msc_out (
       msc_tag <= '0;
       msc_data <= '0;
     end else begin
-      {msc_tag, msc_data} <= entries[read_ptr[5:0]];
+      {msc_tag, msc_data} <= entries[read_ptr[ADDR_BITS-1:0]];
     end
   end
 

@@ -211,6 +211,8 @@ module vit_decoder #(
   logic [PAIRS*11-1:0]     pm0;
   logic [PAIRS*11-1:0]     pm1;
   logic [ACS_UNITS*11-1:0] pm_new;
+  logic [ACS_UNITS*11-1:0] pm_written;
+  logic [CYCLE_BITS-1:0]   written_cycle;
   logic [ACS_UNITS-1:0]    decision;
 
   vit_bmu #(
@@ -247,8 +249,28 @@ module vit_decoder #(
     .first  (acs_first),
     .cycle  (acs_cycle),
     .pm_new (pm_new),
+    .written_cycle(written_cycle),
     .pm0    (pm0),
-    .pm1    (pm1)
+    .pm1    (pm1),
+    .pm_written(pm_written)
+  );
+
+  // state with the smallest metric after each step, where block tracebacks start
+  logic       best_valid;
+  logic [5:0] best_state;
+
+  vit_best_state #(
+    .ACS_UNITS(ACS_UNITS)
+  ) u_best_state (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .active       (acs_active),
+    .cycle        (acs_cycle),
+    .written_cycle(written_cycle),
+    .pm_written   (pm_written),
+    .best_valid   (best_valid),
+    .best_state   (best_state)
   );
 
   // survivor memory and traceback
@@ -283,6 +305,8 @@ module vit_decoder #(
     .job_subch  (job_subch),
     .job_route  (job_route),
     .job_gen    (job_gen),
+    .best_valid (best_valid),
+    .best_state (best_state),
     .job_spaces (job_spaces),
     .oldest_step(oldest_step),
     .read       (read),

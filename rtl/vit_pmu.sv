@@ -7,8 +7,10 @@ module vit_pmu #(
   input  logic                        first,
   input  logic [$clog2(64/ACS_UNITS)-1:0] cycle,
   input  logic [ACS_UNITS*11-1:0]     pm_new,
+  input  logic [$clog2(64/ACS_UNITS)-1:0] written_cycle,
   output logic [ACS_UNITS*11/2-1:0]   pm0,
-  output logic [ACS_UNITS*11/2-1:0]   pm1
+  output logic [ACS_UNITS*11/2-1:0]   pm1,
+  output logic [ACS_UNITS*11-1:0]     pm_written
 );
 
   localparam int PAIRS = ACS_UNITS / 2;
@@ -47,11 +49,22 @@ module vit_pmu #(
     return mask;
   endfunction
 
+  // slot that takes the metric of state j (upper = 0) or j + 32 (upper = 1) in a cycle
+  function automatic int written_slot(int step_cycle, int upper);
+    int fill;
+    fill = lower_fill(step_cycle);
+    if ((step_cycle < CYCLES / 2) == (upper == 0))
+      return fill - 1;
+    return fill;
+  endfunction
+
   logic [CYCLES-1:0] cycle_onehot;
+  logic [CYCLES-1:0] written_onehot;
   logic [10:0]       head [PAIRS];
   logic [10:0]       tail [PAIRS];
 
   assign cycle_onehot = CYCLES'(1) << cycle;
+  assign written_onehot = CYCLES'(1) << written_cycle;
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic        gated_clk;
@@ -104,6 +117,22 @@ module vit_pmu #(
 
     assign head[pair] = slot[0];
     assign tail[pair] = slot[SLOTS-1];
+
+    // the two metrics that the pair wrote on the last edge, still in place for one cycle
+    logic [10:0] written_low;
+    logic [10:0] written_high;
+
+    always_comb begin
+      written_low = '0;
+      written_high = '0;
+      for (int step_cycle = 0; step_cycle < CYCLES; step_cycle++) begin
+        written_low |= {11{written_onehot[step_cycle]}} & slot[written_slot(step_cycle, 0)];
+        written_high |= {11{written_onehot[step_cycle]}} & slot[written_slot(step_cycle, 1)];
+      end
+    end
+
+    assign pm_written[11*pair +: 11] = written_low;
+    assign pm_written[11*(pair+PAIRS) +: 11] = written_high;
   end
 
   // pair p reads the states {bitreverse(cycle), p, x} from pairs {p mod PAIRS/2, x}

@@ -10,6 +10,8 @@ module vit_traceback (
   input  logic [1:0]  job_subch,
   input  logic        job_route,
   input  logic [1:0]  job_gen,
+  input  logic        best_valid,
+  input  logic [5:0]  best_state,
   output logic [2:0]  job_spaces,
   output logic [8:0]  oldest_step,
   output logic        read,
@@ -32,10 +34,17 @@ module vit_traceback (
 
   // job queue
   logic [23:0] queue [JOBS];
+  logic [5:0]  queue_state [JOBS];
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;
   logic [2:0]  count;
   logic        pop;
+  logic        state_wait;
+  logic [1:0]  state_entry;
+  logic        state_write;
+
+  // a block job learns its start state two cycles after it is queued, a final job starts in state 0
+  assign state_write = best_valid && state_wait;
 
   for (genvar entry = 0; entry < JOBS; entry++) begin : g_job
     logic        gated_clk;
@@ -54,6 +63,26 @@ module vit_traceback (
     end
 
     assign queue[entry] = fields;
+
+    logic       state_clk;
+    logic       state_load;
+    logic [5:0] start_state;
+
+    assign state_load = state_write && (state_entry == 2'(entry));
+
+    clock_gate u_state_gate (
+      .clk        (clk),
+      .enable     (state_load || (job_push && job_final && (write_ptr == 2'(entry)))),
+      .test_enable(scan_en),
+      .rst_n      (rst_n),
+      .gated_clk  (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      start_state <= state_load ? best_state : '0;
+    end
+
+    assign queue_state[entry] = start_state;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +90,15 @@ module vit_traceback (
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      state_wait <= 1'b0;
+      state_entry <= '0;
     end else begin
+      if (job_push && !job_final) begin
+        state_wait <= 1'b1;
+        state_entry <= write_ptr;
+      end else if (state_write) begin
+        state_wait <= 1'b0;
+      end
       if (job_push)
         write_ptr <= write_ptr + 2'd1;
       if (pop)
@@ -80,8 +117,10 @@ module vit_traceback (
   logic [1:0] head_subch;
   logic       head_route;
   logic [1:0] head_gen;
+  logic       head_ready;
 
   assign {head_end, head_length, head_final, head_first, head_subch, head_route, head_gen} = queue[read_ptr];
+  assign head_ready = !(state_wait && (state_entry == read_ptr));
 
   // a final job that keeps more than 64 bits runs twice from the frame end, for the oldest 64 bits and then for the rest
   // both passes follow the same path, and each fits one reorder bank
@@ -98,6 +137,7 @@ module vit_traceback (
   logic [7:0] issue_remaining;
   logic [6:0] issue_keep;
   logic [8:0] issue_release;
+  logic [5:0] issue_state;
   logic       engine_bank;
   logic [1:0] bank_state [2];
   logic       start;
@@ -114,7 +154,7 @@ module vit_traceback (
   end
 
   assign pass_release = frame_done ? head_end + 9'd1 : head_end - {1'b0, pass_length} + 9'd1 + {2'd0, pass_keep};
-  assign start = (count != '0) && (!issue_active || (issue_remaining == 8'd1)) && (bank_state[engine_bank] == FREE);
+  assign start = (count != '0) && head_ready && (!issue_active || (issue_remaining == 8'd1)) && (bank_state[engine_bank] == FREE);
   assign pop = start && !split;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,9 +216,11 @@ module vit_traceback (
     if (!rst_n) begin
       issue_keep <= '0;
       issue_release <= '0;
+      issue_state <= '0;
     end else begin
       issue_keep <= pass_keep;
       issue_release <= pass_release;
+      issue_state <= queue_state[read_ptr];
     end
   end
 
@@ -227,12 +269,12 @@ module vit_traceback (
 
   assign survivor = read_data[trace_state];
 
-  // every pass starts in state 0 at its first read
+  // a pass starts at its first read in the job's start state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       trace_state <= '0;
     else if (issue_first)
-      trace_state <= '0;
+      trace_state <= issue_state;
     else if (data_valid)
       trace_state <= {trace_state[4:0], survivor};
   end

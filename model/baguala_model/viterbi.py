@@ -41,7 +41,7 @@ def branch_metrics(soft):
     return per_pattern[:, CODE_PATTERN]
 
 
-def add_compare_select(soft):
+def add_compare_select(soft, wrap=True):
     """Returns the survivor words (bit S is the decision of state S) and the path metrics after each step."""
     metrics_per_step = branch_metrics(soft)
     steps = len(metrics_per_step)
@@ -70,12 +70,13 @@ def add_compare_select(soft):
 
     packed = np.packbits(decisions, axis=1, bitorder="little")
     survivors = packed.view("<u8").reshape(-1).tolist()
+    if not wrap:
+        return survivors, history
     return survivors, history % METRIC_MODULUS
 
 
-def _trace(survivors, start, stop):
-    """Bits of steps start down to stop + 1, traced from state 0 at step start, oldest first."""
-    state = 0
+def _trace(survivors, start, stop, state=0):
+    """Bits of steps start down to stop + 1, traced from the given state at step start, oldest first."""
     bits = []
     for step in range(start, stop, -1):
         bits.append(state >> 5)
@@ -84,12 +85,18 @@ def _trace(survivors, start, stop):
     return bits
 
 
-def traceback(survivors):
+def best_state(metrics):
+    """State with the smallest path metric, the lowest such state on a tie."""
+    return int(np.argmin(metrics))
+
+
+def traceback(survivors, metrics):
+    """metrics: the path metrics after each step, unwrapped, as add_compare_select keeps them."""
     steps = len(survivors)
     delivered = 0
     bits = []
     for last in range(2 * BLOCK - 1, steps - 1, BLOCK):
-        traced = _trace(survivors, last, last - 2 * BLOCK)
+        traced = _trace(survivors, last, last - 2 * BLOCK, best_state(metrics[last]))
         bits.extend(traced[:BLOCK])
         delivered = last - BLOCK + 1
     traced = _trace(survivors, steps - 1, delivered - 1)
@@ -99,5 +106,5 @@ def traceback(survivors):
 
 def decode(soft):
     """Viterbi decoding of one terminated logical frame. Returns the data bits, tail removed."""
-    survivors, _ = add_compare_select(soft)
-    return traceback(survivors)
+    survivors, metrics = add_compare_select(soft, wrap=False)
+    return traceback(survivors, metrics)

@@ -6,8 +6,10 @@ from unittest import mock
 import numpy as np
 
 from baguala_model import gf256, rs, viterbi
-from baguala_model.receiver import ForneyDeinterleaver, descramble
-from baguala_model.transmitter import (ForneyInterleaver, convolutional_encode, dispersal_sequence, rs_encode)
+from baguala_model.receiver import ForneyDeinterleaver, depuncture, descramble
+from baguala_model.tables import EEP_B, eep_profile, uep_profile
+from baguala_model.transmitter import (ForneyInterleaver, convolutional_encode, dispersal_sequence, encode_frame,
+                                       rs_encode)
 
 
 def literal_acs(soft):
@@ -39,15 +41,23 @@ def literal_acs(soft):
     return survivors, metric
 
 
-def literal_traceback(survivors):
+def literal_best_state(metrics):
+    """First state whose 11-bit metric no other state undercuts modulo 2048."""
+    best = 0
+    for state in range(1, 64):
+        if (int(metrics[state]) - int(metrics[best])) % 2048 >= 1024:
+            best = state
+    return best
+
+
+def literal_traceback(survivors, metrics):
     """Block traceback through a 256-step survivor memory, as the steps are decided."""
     memory = [0] * 256
     steps = len(survivors)
     out = {}
     delivered = 0
 
-    def trace(start, stop):
-        state = 0
+    def trace(start, stop, state=0):
         bits = {}
         for step in range(start, stop - 1, -1):
             bits[step] = state >> 5
@@ -57,7 +67,7 @@ def literal_traceback(survivors):
     for step in range(steps):
         memory[step % 256] = survivors[step]
         if (step + 1) % 64 == 0 and step + 1 >= 128 and step < steps - 1:
-            bits = trace(step, step - 127)
+            bits = trace(step, step - 127, literal_best_state(metrics[step]))
             for k in range(step - 127, step - 63):
                 out[k] = bits[k]
             delivered = step - 63
@@ -119,8 +129,21 @@ class ViterbiTest(unittest.TestCase):
         rng = np.random.default_rng(9)
         for steps in (100, 250, 640, 700):
             soft = rng.integers(-8, 8, (steps, 4))
-            survivors, _ = viterbi.add_compare_select(soft)
-            self.assertEqual(viterbi.traceback(survivors), literal_traceback(survivors))
+            survivors, wrapped = viterbi.add_compare_select(soft)
+            _, metrics = viterbi.add_compare_select(soft, wrap=False)
+            self.assertEqual(viterbi.traceback(survivors, metrics), literal_traceback(survivors, wrapped))
+
+    def test_error_free_weakest_profiles(self):
+        # right signs at every magnitude must decode exactly at rates up to 8/9
+        rng = np.random.default_rng(13)
+        for profile in (eep_profile(EEP_B, 3, 15), uep_profile(0)):
+            for frame in range(40):
+                payload = bytes(rng.integers(0, 256, profile.data_bits // 8, dtype=np.uint8))
+                sent = encode_frame(profile, payload)
+                magnitude = rng.integers(1, 8, len(sent))
+                soft = np.where(sent == 1, -magnitude, magnitude)
+                decoded = descramble(viterbi.decode(depuncture(profile, soft)))
+                self.assertEqual(decoded, payload, f"frame {frame} at {profile}")
 
     def test_speed(self):
         rng = np.random.default_rng(11)
