@@ -89,7 +89,9 @@
       "+test=reset_ring",
       "+test=reset_demod",
       "+test=reset_fec",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=error_free",
+      "+test=msc_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,6 +107,12 @@ outcome to timing, the case holds only what is fixed:
 * While ``msc_ready`` is held low beyond 2,048 cycles, bytes may be lost.
   The received bytes must then be the expected stream with some bytes left
   out, and the number left out must equal the rise of ``msc_overruns``.
+* In ``msc_stall`` the stream is checked the same way during each stall, so
+  that a lost byte is counted and does not end the run. After the stall
+  every byte of the frames closed so far must have come and none may be
+  missing, and exact checking resumes.
+* ``error_free`` expects the payload that the transmitter sent, not the
+  model receiver's bytes, since the model shares the decoder's traceback.
 * Counters that depend on the lost words are checked against the range
   over all outcomes.
 * A word still in the input register when ``demod_rst_n`` falls is cleared
@@ -194,7 +200,10 @@ the RTL files of ``design.json`` and the kit's SRAM models, runs every entry
 of the bench's ``plusargs`` from a random start state (``BENCH_SEED``, 7 by
 default, or 0 for registers at zero), prints each verdict and a closing
 count, and exits with an error if any run fails. The build goes to
-``build/bench`` or to the folder in ``BENCH_BUILD``.
+``build/bench`` or to the folder in ``BENCH_BUILD``. ``BENCH_RUNS`` names a
+subset of the runs, and ``BENCH_ACS_UNITS`` (8, 16 or 32) builds the RTL with
+that many ACS units through the define ``BENCH_ACS_UNITS``. Without it the
+instance takes no parameter, as a gate netlist needs.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +291,26 @@ count, and exits with an error if any run fails. The build goes to
        together, table reload
    * - ``overflow``
      - ``msc_ready`` low 2,048 cycles out of every 2,176 with no loss at the
-       sustained input rate (the 1,500-cycle worst case of
-       :doc:`interface` has no run of its own); a CIF
+       sustained input rate; a CIF
        of erasures sent at one word a cycle: ``fifo_overflow`` set, CUs
        erased, every frame exact; ``msc_ready`` low for 30,000 cycles with
        the overruns counted
      - R6, C5, output buffer rule
+   * - ``error_free``
+     - EEP-4B at n = 2 and n = 1 and UEP row 0 in one table, 48 CIFs of
+       soft values with the right sign, magnitudes drawn from 1 to 7 in the
+       first 24 CIFs and 7 in the others; every frame must equal the
+       payload sent
+     - traceback convergence at the punctured rates, energy dispersal,
+       time interleaving against the transmitter
+   * - ``msc_stall``
+     - four EEP-2A subchannels of 8 CUs at CUs 100 to 131; twice a CIF of
+       CUs 100 and 101 only, the next CIF start 40 us later and a pause for
+       the 30 erased CUs, and ``msc_ready`` low for 1,500 cycles from the
+       first cycle with ``msc_valid`` low 500 (then 600) cycles after that
+       CIF start; no byte missing and ``msc_overruns`` 0 after each stall
+     - the 1,500-cycle rule of :doc:`interface` with the decoder at full
+       speed, meant for every ``ACS_UNITS``
 
 Run time
 ~~~~~~~~
@@ -493,8 +516,9 @@ Not covered
 * Unknown values: Verilator has two states, so the port checks for unknown
   values act only in a four-state simulator. The bench compiles and runs
   under Icarus Verilog 13 (``-g2012``).
-* ``ACS_UNITS`` other than the default, since a run may not override
-  parameters.
+* ``ACS_UNITS`` other than the default in sign-off, since a run may not
+  override parameters. ``BENCH_ACS_UNITS`` builds them with
+  ``tb/run_bench.sh`` only.
 * Of the 64 UEP rows, rows 0, 4 and 35 are decoded. EEP levels are decoded
   at n = 1 and 2, and EEP-4B also at n = 11, not at other sizes.
 * Counter saturation and wrap, the 32-bit counters' wrap in particular.

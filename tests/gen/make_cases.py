@@ -31,7 +31,7 @@ IN_END, IN_WORD, IN_IDLE, IN_MARK, IN_WAIT, IN_RESET, IN_RATE = range(7)
 (CTL_END, CTL_TIMEOUT, CTL_WAIT_MARK, CTL_SET_MARK, CTL_ACCESS, CTL_CHECK, CTL_SAVE, CTL_CHECK_CONFIG,
  CTL_RESET, CTL_READY, CTL_WAIT_RING, CTL_WAIT_MSC, CTL_CUT, CTL_LOSSY, CTL_FIGURE, CTL_TRIAL,
  CTL_STROBE_TRIAL, CTL_DOUBLE_STROBE, CTL_WAIT_DONE, CTL_CHECK_LOSS, CTL_LATE_ACCESS, CTL_CHECK_EITHER,
- CTL_WAIT_TS, CTL_TEST_MODE) = range(24)
+ CTL_WAIT_TS, CTL_TEST_MODE, CTL_CHECK_KEPT) = range(25)
 
 # read-back fields
 (F_BUSY, F_TABLE_ERROR, F_FIFO_OVERFLOW, F_MUTED, F_FRAMING, F_ERASED, F_OVERRUNS, F_RS_CORRECTED,
@@ -112,6 +112,8 @@ class Case:
         self.deferred = []
         self.words_since_defer = 0
         self.syncs = 0
+        # payloads sent, by CIF and subchannel, expected in place of the model's bytes
+        self.sent = None
 
     # input stream
     def rate(self, period, burst=32):
@@ -231,6 +233,13 @@ class Case:
         for field in fields:
             self.controls.append(lambda done, name=name, field=field: CTL_CHECK << 120 | field << 116
                                  | int(getattr(done[name][2], names[field])) << 32 | int(getattr(done[name][2], names[field])))
+
+    def check_kept(self):
+        """Every byte of the frames closed so far must have come, none skipped."""
+        self.syncs += 1
+        name = f"sync{self.syncs}"
+        self.snapshot(name)
+        self.controls.append(lambda done, name=name: CTL_CHECK_KEPT << 120 | done[name][0])
 
     def wait_output(self, quiet=100):
         """Wait until every frame of the CIFs closed so far has left, then for
@@ -359,7 +368,8 @@ class Case:
                 if frame.route:
                     continue
                 kind = OUT_LOOSE if index in loose else OUT_EXACT
-                msc += [kind << 10 | frame.subchannel << 8 | byte for byte in frame.data]
+                data = frame.data if self.sent is None else self.sent[frame.cif, frame.subchannel]
+                msc += [kind << 10 | frame.subchannel << 8 | byte for byte in data]
             msc_before.setdefault(last_frame, len(msc))
             for index in range(first_packet, last_packet):
                 ts_before.setdefault(index, len(ts))
@@ -1094,6 +1104,64 @@ def overflow():
     return case
 
 
+def error_free():
+    case = Case("error_free", "no channel error at EEP-4B n = 2 and n = 1 and UEP row 0: every frame is the payload sent")
+    table = Table([Subchannel(0, 30, EEP_B, 3), Subchannel(100, 15, EEP_B, 3), Subchannel(300, 16, UEP, 0)])
+    transmitter = Transmitter(table, seed=26)
+    rng = np.random.default_rng(27)
+    cifs = transmitter.run(48)
+
+    # Magnitudes are drawn from 1 to 7 in the first 24 CIFs and are 7 after,
+    # so the frames of CIFs 15 to 23 see only drawn ones and those of 39 on
+    # only 7.
+    case.start(table)
+    for number, bits in enumerate(cifs):
+        magnitude = rng.integers(1, 8, bits.shape) if number < 24 else 7
+        soft = np.where(bits != 0, -magnitude, magnitude).astype(np.int8)
+        case.send(transmitter.words([soft]))
+    case.finish()
+
+    # The model decodes with the traceback of the design, so its bytes are
+    # no reference here. Frame k of a subchannel leaves in CIF k + 15.
+    case.sent = {(15 + k, s): data for s, frames in transmitter.frames.items() for k, data in enumerate(frames)}
+    receiver = Receiver().run(case.variants()[0])
+    wrong = [(frame.cif, frame.subchannel) for frame in receiver.frames if frame.data != case.sent[frame.cif, frame.subchannel]]
+    case.note = f"the model decodes {len(wrong)} of {len(receiver.frames)} frames wrongly (CIF, row): {wrong}"
+    return case
+
+
+def msc_stall():
+    case = Case("msc_stall", "msc_ready low for 1,500 cycles from an empty buffer while erased groups decode at full speed, twice: no byte lost")
+    table = Table([Subchannel(start, 8, EEP_A, 1) for start in (100, 108, 116, 124)])
+    _, _, cifs = traffic(table, 26, seed=28, noise=1.0)
+    stalls = {17: 500, 21: 600}
+    case.start(table)
+    for number, words in enumerate(cifs):
+        if number in stalls:
+            # CUs 100 and 101 only, then the next CIF 40 us later
+            case.send(words[:16])
+            case.idle(round(40000 / DEMOD_NS))
+            continue
+        if number - 1 in stalls:
+            # The 30 CUs left out are erased at this CIF start and their groups
+            # decode back to back. The stall is checked in lossy mode so that
+            # a dropped byte is counted rather than ending the run.
+            case.send(words[:1])
+            case.signal()
+            case.control(CTL_LOSSY, high=1)
+            case.ready(4, 1500, stalls[number - 1])
+            case.idle(30 * 8 * 40)
+            with case.pause():
+                case.wait_ring(20)
+                case.read()
+                case.check(F_OVERRUNS, 0)
+                case.check_kept()
+            words = words[1:]
+        case.send(words)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": workload,
     "transport": transport,
@@ -1105,6 +1173,8 @@ CASES = {
     "reset_demod": reset_demod,
     "reset_fec": reset_fec,
     "overflow": overflow,
+    "error_free": error_free,
+    "msc_stall": msc_stall,
 }
 
 
