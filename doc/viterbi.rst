@@ -34,8 +34,8 @@ and the figures below are for 16 unless stated.
      - the 64 path metrics, the shuffle between units, frame start values
      - 704 flops
    * - ``vit_best_state``
-     - state with the smallest path metric after each step
-     - 42 flops
+     - state with the smallest path metric after a block job's step
+     - 113 flops
    * - ``vit_survivor``
      - decisions of a step, survivor write, survivor read port
      - 64 flops, two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -250,15 +250,19 @@ adders, and only its top bit is resolved.
 Best state
 ----------
 
-``vit_best_state`` finds, for every step, the state with the smallest path
-metric, which is where a block traceback starts. In the cycle after each ACS
-cycle, ``vit_pmu`` gives the ``ACS_UNITS`` metrics written on the edge before,
-which stay in their slots for that cycle. They are taken in unit order, which
-is rising state order, through a tree of modulo-2048 comparisons in which a
-tie keeps the left input, and the result is registered. In the next cycle it
-is merged with the best of the step's earlier cycles, comparing metric and
-then state. The best state of step t is therefore known in the second cycle
-after the last ACS cycle of step t, as ``best_valid`` and ``best_state``.
+``vit_best_state`` finds the state with the smallest path metric after each
+step that queues a block job, which is where that job's traceback starts. In
+the cycle after each ACS cycle, ``vit_pmu`` gives the ``ACS_UNITS`` metrics
+written on the edge before, which stay in their slots for that cycle. They are
+taken in unit order, which is rising state order, through a tree of
+modulo-2048 comparisons in which a tie keeps the left input. One comparison
+takes about 2.5 ns at the slow corner, so the tree has a register after every
+second level and after its last, which makes S = 2 register stages at 8 and
+16 units and 3 at 32. In the cycle after the tree, its result is merged with
+the best of the step's earlier cycles, comparing metric and then state. The
+best state of step t is therefore given as ``best_valid`` and ``best_state``
+in cycle S + 1 after the last ACS cycle of step t. The registers are clocked
+only in the steps of block jobs, one step in 64.
 
 Survivor memory
 ---------------
@@ -303,7 +307,7 @@ undelivered step.
 A job runs as one or two passes. Every pass starts at step t and reads R
 steps back, one per cycle, and keeps the decoded bits of its last reads. A
 block job starts in its best state, which is written into its queue entry
-when ``best_valid`` comes two cycles after the job is queued, and the job
+when ``best_valid`` comes, S + 1 cycles after the job is queued, and the job
 cannot start before then. A final job starts in state 0 and can start at
 once. A final job that keeps more than 64 bits (R > 70) is run twice. The
 first pass reads R steps and keeps the oldest 64 bits, and the second reads
@@ -339,8 +343,8 @@ first bit of a frame's first pass and ``bit_last`` on the last bit of its
 final pass.
 
 A pass of R reads that finds the engine and its bank free puts its first bit
-on ``bit_valid`` R + 7 cycles after the last ACS cycle of step t for a block
-job (135 cycles) and R + 5 cycles for a final job.
+on ``bit_valid`` R + S + 6 cycles after the last ACS cycle of step t for a
+block job (136 cycles at 16 units) and R + 5 cycles for a final job.
 
 Flow control
 ------------
@@ -370,20 +374,20 @@ steps. While a pass runs, the slots in use are the steps that it reads and the
 steps started since its job was queued. With 16 units and steps back to back:
 
 * A block job finds the engine free, because the block jobs of a frame are
-  256 cycles apart and a block pass takes 128. Its last read is issued 131
+  256 cycles apart and a block pass takes 128. Its last read is issued 132
   cycles after the job is queued. In that time at most 33 steps start, so at
   most 128 + 33 = 161 slots are in use.
 * A final job queued j steps after a block job of its frame (j = 1 to 64)
   waits for that pass and then reads the 64 + j steps above the block's
-  release point. It is done 196 - 3j cycles after it was queued, so at most
-  64 + j + (196 - 3j) / 4 + 1 < 130 slots are in use. A final job with no
+  release point. It is done 197 - 3j cycles after it was queued, so at most
+  64 + j + (197 - 3j) / 4 + 1 < 130 slots are in use. A final job with no
   block job before it finds the engine free and reads at most 128 steps,
   which again gives 161.
 * The second pass of a split final job reads at most 64 steps above a release
   point that has moved up by 64.
 * A frame queues its first job 4 min(N, 128) cycles after the previous frame
-  ended. For frames of at least 49 steps the previous frame's passes, at most
-  128 + 64 + 4 cycles, are done by then.
+  ended. For frames of at least 50 steps the previous frame's passes, at most
+  128 + 64 + 5 cycles, are done by then.
 
 At most 161 of the 256 slots are in use, so the survivor memory never stops a
 stream of steps at 16 units. Runs of shorter frames can make jobs wait for
@@ -391,13 +395,13 @@ each other. With frames of 1 to 30 steps mixed with long ones, at most 174
 slots were used.
 
 At 8 units a block pass holds at most 128 + 17 slots. At 32 units it holds
-128 + 66, and the traceback engine is busy for about 2N - 64 of the 2N cycles
+128 + 67, and the traceback engine is busy for about 2N - 64 of the 2N cycles
 of a frame of N steps, so it keeps up with frames of a few hundred steps.
 
 Job queue
 ~~~~~~~~~
 
-The engine needs at most 128 + 64 + 4 cycles for the jobs at the end of one
+The engine needs at most 128 + 64 + 5 cycles for the jobs at the end of one
 frame. The queue fills only if more than four frames end in that time, which
 takes frames shorter than 12 steps at 16 units. A frame of the smallest
 DAB protection profile has 198 steps.

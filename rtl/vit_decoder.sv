@@ -255,7 +255,7 @@ module vit_decoder #(
     .pm_written(pm_written)
   );
 
-  // state with the smallest metric after each step, where block tracebacks start
+  // state with the smallest metric after a block job's step, where its traceback starts
   logic       best_valid;
   logic [5:0] best_state;
 
@@ -266,6 +266,7 @@ module vit_decoder #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .active       (acs_active),
+    .block        (step_block),
     .cycle        (acs_cycle),
     .written_cycle(written_cycle),
     .pm_written   (pm_written),
