@@ -245,12 +245,13 @@ A byte with ``byte_valid`` in cycle c is written at the end of that cycle and
 can be on the port from cycle c + 2. ``msc_valid`` stays high until a cycle
 with ``msc_ready``, and ``msc_data`` and ``msc_tag`` hold until then.
 
-The buffer holds 65 bytes: 64 in the FIFO and one on the port. A byte is
-dropped when all 64 entries are occupied at the edge that would write it, even
+The FIFO has ``DEPTH`` entries, 64 at 8 and 16 units and 128 at 32 units
+(set in ``baguala_fec``), and one more byte waits on the port. A byte is
+dropped when all entries are occupied at the edge that would write it, even
 if an entry is freed on that edge. Each dropped byte gives one cycle of
 ``ev_overrun``, in the cycle after the edge. With one byte every 32 cycles
-from an empty buffer, ``msc_ready`` can stay low for 2,048 cycles without a
-drop. In reset ``msc_valid``, ``msc_data``, ``msc_tag`` and ``ev_overrun``
+(16 units) or 16 cycles (32 units) from an empty buffer, ``msc_ready`` can
+stay low for 2,048 cycles without a drop. In reset ``msc_valid``, ``msc_data``, ``msc_tag`` and ``ev_overrun``
 are 0.
 
 Timing

@@ -170,10 +170,12 @@ kbit/s) bytes, tagged with its row in the table. Frames leave in the order of
 their subchannels' start CUs, and the bytes of a frame in order. The first
 byte of a frame holds its first decoded bit in bit 7.
 
-The decoder delivers a byte every 8 cycles in bursts and one every 32 cycles
-on average. ``msc_ready`` may stay low for 1,500 consecutive ``clk_fec``
-cycles without loss. A byte that finds the 64-byte output buffer full is dropped and counts
-one output overrun.
+The decoder delivers a byte every 8 cycles in bursts and, while it decodes
+back to back, one every 64 / ``ACS_UNITS`` x 8 cycles on average (32 cycles
+at 16 units). ``msc_ready`` may stay low for 1,500 consecutive ``clk_fec``
+cycles without loss when ``msc_valid`` is low in the cycle in which it falls.
+The output buffer holds 64 bytes at 8 and 16 units and 128 at 32 units, and
+a byte that finds it full is dropped and counts one output overrun.
 
 Transport stream
 ----------------

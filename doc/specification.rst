@@ -1046,12 +1046,12 @@ Audio and data output
 ``msc_out`` holds 64 bytes with their tags at 8 and 16 units and 128 at 32
 units. A byte that finds it full is dropped and counts an overrun. A traceback
 pass delivers its 64 bits on consecutive cycles, a byte every 8 cycles, and
-passes come once every 64 steps (256 cycles at 16 units), with a frame's last
-pass holding up to 122 bits. For frames of 198 to 16,902 steps decoded back to
+passes come once every 64 steps (256 cycles at 16 units), with a frame's
+final job holding up to 122 bits in two passes. For frames of 198 to 16,902 steps decoded back to
 back at 16 units, at most 58 bytes leave in any 1,500 cycles (from the pass
 schedule of :doc:`viterbi`), against 65 places (64 in the buffer and one on
 the port), so ``msc_ready`` may stay low for 1,500 ``clk_fec`` cycles (17 us)
-without loss. At 8 units the steps come at half that rate. At 32 units a step
+without loss when the buffer is empty as it falls. At 8 units the steps come at half that rate. At 32 units a step
 takes 2 cycles, and 198-step frames decoded back to back deliver 24 bytes
 every 396 cycles. The bytes that leave in 1,500 cycles are bounded by the
 steps decided in that time and in the 453 cycles before it that a step can

@@ -411,6 +411,46 @@ bench and mutants checks before, part of it from the heavier load, so CI
 with coverage is expected to take about two minutes more than the 20
 minutes it took without. ``.ci/run`` itself was not timed.
 
+Other unit counts
+~~~~~~~~~~~~~~~~~
+
+Sign-off builds the bench at the default of 16 ACS units only.
+``BENCH_ACS_UNITS=8`` or ``32`` builds it with that many units. At commit
+50f3467 the runs ``error_free``, ``msc_stall``, ``workload`` and
+``reset_fec`` passed at 8, 16 and 32 units, for example with
+
+    BENCH_ACS_UNITS=32 BENCH_RUNS="error_free msc_stall workload reset_fec" tb/run_bench.sh
+
+.. list-table:: Runs at other unit counts, commit 50f3467
+   :header-rows: 1
+
+   * - units
+     - ``error_free``
+     - ``msc_stall``
+     - ``workload``, Mbit/s
+     - ``reset_fec``
+   * - 8
+     - pass
+     - pass
+     - pass, 10.918
+     - pass
+   * - 16
+     - pass
+     - pass
+     - pass, 21.836
+     - pass
+   * - 32
+     - pass
+     - pass
+     - pass, 43.672
+     - pass
+
+At commit d1c894a, where ``msc_out`` held 64 bytes at every unit count and
+block tracebacks started in state 0, ``msc_stall`` failed at 32 units on the
+first stall (``msc_overruns`` read 30 and 30 bytes were missing) and passed
+at 8 and 16 units, and ``error_free`` failed at 8, 16 and 32 units (byte 31
+of the stream wrong).
+
 Throughput
 ~~~~~~~~~~
 
@@ -514,8 +554,11 @@ Not covered
   passes, because the read pointer is zero at the release either way and a
   read side that starts two ``clk_fec`` edges late shows at no port.
 * Unknown values: Verilator has two states, so the port checks for unknown
-  values act only in a four-state simulator. The bench compiles and runs
-  under Icarus Verilog 13 (``-g2012``).
+  values act only in a four-state simulator, and the bench does not compile
+  under Icarus Verilog 13, which rejects the method call on a function
+  result in the ring map reader (``csv_column(...).atoi()``). The bench's
+  unknown-value checks therefore never run. ``check-four-state`` checks the
+  control outputs after reset on the RTL and the routed netlist.
 * ``ACS_UNITS`` other than the default in sign-off, since a run may not
   override parameters. ``BENCH_ACS_UNITS`` builds them with
   ``tb/run_bench.sh`` only.

@@ -377,10 +377,13 @@ steps started since its job was queued. With 16 units and steps back to back:
   256 cycles apart and a block pass takes 128. Its last read is issued 132
   cycles after the job is queued. In that time at most 33 steps start, so at
   most 128 + 33 = 161 slots are in use.
-* A final job queued j steps after a block job of its frame (j = 1 to 64)
-  waits for that pass and then reads the 64 + j steps above the block's
-  release point. It is done 197 - 3j cycles after it was queued, so at most
-  64 + j + (197 - 3j) / 4 + 1 < 130 slots are in use. A final job with no
+* A final job queued j steps after a block job of its frame reads the
+  64 + j steps above the block's release point. For j = 1 to 32 it waits for
+  the block pass and is done 197 - 3j cycles after it was queued, so at most
+  64 + j + (197 - 3j) / 4 + 1 < 130 slots are in use. For j = 33 to 64 the
+  block pass has issued its last read when the job comes, the job is done
+  66 + j cycles after it was queued, and at most 64 + j + (66 + j) / 4 + 1,
+  at most 162 at j = 64, are in use. DAB frames have j = 6. A final job with no
   block job before it finds the engine free and reads at most 128 steps,
   which again gives 161.
 * The second pass of a split final job reads at most 64 steps above a release
@@ -389,7 +392,7 @@ steps started since its job was queued. With 16 units and steps back to back:
   ended. For frames of at least 50 steps the previous frame's passes, at most
   128 + 64 + 5 cycles, are done by then.
 
-At most 161 of the 256 slots are in use, so the survivor memory never stops a
+At most 162 of the 256 slots are in use, so the survivor memory never stops a
 stream of steps at 16 units. Runs of shorter frames can make jobs wait for
 each other. With frames of 1 to 30 steps mixed with long ones, at most 174
 slots were used.
@@ -403,7 +406,8 @@ Job queue
 
 The engine needs at most 128 + 64 + 5 cycles for the jobs at the end of one
 frame. The queue fills only if more than four frames end in that time, which
-takes frames shorter than 12 steps at 16 units. A frame of the smallest
+takes frames of 12 steps or fewer at 16 units and of about 25 steps or fewer
+at 32 units. A frame of the smallest
 DAB protection profile has 198 steps.
 
 Frames
@@ -419,9 +423,11 @@ Reset
 -----
 
 ``rst_n`` clears the input stage, the ACS sequencing, the frame position, the
-step index, the job queue pointers, the traceback pipeline, both reorder bank
-states, ``oldest_step`` and all outputs. Path metrics, decisions, branch
-metrics, queued job fields and reorder bits have no reset, because every read
+step index, the job queue pointers and the wait for a start state, the
+best-state pipeline flags, the traceback pipeline, both reorder bank states,
+``oldest_step`` and all outputs. Path metrics, decisions, branch metrics, the
+best-state tree and running best, queued job fields and start states and
+reorder bits have no reset, because every read
 of them is preceded by a write after reset. While ``rst_n`` is low,
 ``step_ready`` is 1, and ``bit_valid``, ``perf_step`` and ``perf_busy`` are 0.
 
@@ -543,8 +549,12 @@ Sizes
      - 8 bits
      - 1 to 128
    * - job queue
-     - 4 x 24 bits
+     - 4 x 24 bits, and 4 x 6 bits of start state
      - see Job queue
+   * - best-state registers
+     - 4 x 17 and 2 x 17 bits at 16 units
+     - metric and state after the second and fourth tree levels, and the
+       running best
    * - reorder banks
      - 2 x 64 bits
      - one pass keeps at most 64 bits
