@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked step by step. A second round of
 cases was worked on the plan later, and a third review of the changed
-plan (FIFO reset scheme, restart generation, status counters) followed. Each row gives the failing case, its
+plan (FIFO reset scheme, restart generation, status counters) followed. A
+fourth review covered the block traceback's start in the best state and the
+output buffer sized by ``ACS_UNITS``. Each row gives the failing case, its
 severity, the fix now in :doc:`specification` or :doc:`interface`, and the
 test or run that covers it. Run names are those of the testbench
 (``+test=NAME``, see :doc:`verification`) or of the flow and sign-off.
@@ -258,3 +260,72 @@ it against the requirements. Faults that held are listed with their outcome.
        :doc:`specification`
      - runs ``framing``, ``reset_demod``, ``reset_ring``, ``reset_fec``;
        hold at sign-off
+
+Fourth round
+------------
+
+The changed sections of :doc:`specification`, :doc:`viterbi` and
+:doc:`interface` were reviewed against the requirements, with the schedules
+worked cycle by cycle at 8, 16 and 32 units. The tie and modulo rule of the
+best state, the pass timing after stalls, frame ends and resets, and the
+output buffer at 32 units held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - The best-state tree compared the metrics of a cycle in one cycle,
+       four levels of 11-bit modulo comparison and select at 16 units and
+       five at 32, about 13 and 16 ns against 10.9 ns.
+     - serious
+     - a register after every second level and after the last, so the best
+       state comes in cycle S + 1 after the step (S = 2 at 8 and 16 units, 3
+       at 32) and a block job's first bit R + S + 6 cycles after it
+     - placement timing of run 022; runs ``error_free`` and ``workload`` at
+       8, 16 and 32 units
+   * - V2
+     - The survivor depth of a final job queued 33 to 64 steps after a block
+       job was given as below 130 slots, but that job no longer waits and
+       holds up to 162.
+     - minor
+     - the case is given on its own in :doc:`viterbi`; DAB frames have j = 6
+     - none needed, the bound of 256 holds
+   * - V3
+     - The output derivation spoke of a last pass of 122 bits, while every
+       pass fits one 64-bit bank.
+     - minor
+     - a frame's final job holds up to 122 bits in two passes
+     - none needed
+   * - V4
+     - The interface still gave a 64-byte buffer and one byte every 32
+       cycles at every unit count.
+     - minor
+     - buffer size and average rate given per ``ACS_UNITS``
+     - run ``msc_stall`` at 32 units
+   * - V5
+     - The reset list of :doc:`viterbi` named no register of
+       ``vit_best_state``.
+     - minor
+     - its flags are reset, its metric registers are written before every
+       read
+     - run ``reset_fec``
+   * - V6
+     - Frames of 12 steps at 16 units can already queue a fifth job, and the
+       figure at 32 units was missing.
+     - minor
+     - 12 steps or fewer at 16 units, about 25 at 32
+     - none needed, a full queue only holds the next step back
+   * - V7
+     - The 1,500-cycle rule assumed an empty buffer, but a sink that raises
+       ``msc_ready`` for one cycle between stalls drains one byte per 1,501
+       cycles.
+     - minor
+     - the rule holds when ``msc_valid`` is low in the cycle in which
+       ``msc_ready`` falls
+     - run ``msc_stall``, which starts each stall that way
