@@ -457,13 +457,23 @@ Timing
    * - step start
      - ``step_last``, undelivered count compare, queue and survivor checks
      - about 8
+   * - best state
+     - metrics in ``vit_pmu``'s slots, slot select by cycle, two levels of
+       11-bit modulo comparison and select, register
+     - about 24
 
 The counter and the frame start flag fan out to every unit, so they must be
 buffered. With the slow Liberty views (1.08 V, 125 C), a late derate of 1.113,
 0.343 ns of uncertainty, ideal wires and buffering by ``repair_design``, the
 traceback path arrives at 7.1 ns and the ACS recursion at 3.7 to 5.5 ns
-against 10.9 ns. These are synthesis estimates, and the shuffle wiring between
-pairs must be kept short by placing the pairs and ``vit_pmu`` as one cluster.
+against 10.9 ns. In the same conditions the longest path into the best-state
+registers arrives at 6.6 ns. It starts at the cycle register that selects the
+slot in ``vit_pmu`` and ends at the first stage of the tree. These are synthesis
+estimates, and the shuffle wiring between pairs must be kept short by placing
+the pairs and ``vit_pmu`` as one cluster.
+
+The synthesis figures below were made by Yosys with the flow's synthesis recipe
+on the unit alone, slow Liberty view, and ``ACS_UNITS`` set at elaboration.
 
 .. list-table:: Synthesis with Yosys, slow Liberty view
    :header-rows: 1
@@ -475,27 +485,29 @@ pairs must be kept short by placing the pairs and ``vit_pmu`` as one cluster.
      - standard-cell area (um2)
      - with macros (um2)
    * - 8
-     - 4,421
-     - 1,246
-     - 27
-     - 98,200
-     - 290,800
+     - 5,676
+     - 1,354
+     - 34
+     - 113,800
+     - 306,300
    * - 16
-     - 5,696
-     - 1,245
-     - 27
-     - 109,600
-     - 302,200
+     - 7,377
+     - 1,377
+     - 34
+     - 132,200
+     - 324,700
    * - 32
-     - 8,107
-     - 1,244
-     - 33
-     - 132,400
-     - 325,000
+     - 10,630
+     - 1,460
+     - 41
+     - 165,000
+     - 357,600
 
-Cell counts include the two macros and the clock gates. Flops that hold equal
-values (such as the even low bits of the branch-metric register) are merged by
-synthesis.
+Cell counts include the two macros, the clock gates and the buffers that
+``abc`` inserts when it maps for delay at the ``clk_fec`` period. Flops that
+hold equal values (such as the even low bits of the branch-metric register, or
+the state bits that a tree node of ``vit_best_state`` leaves fixed) are merged
+by synthesis.
 
 .. list-table:: Units at 16 units, each synthesized alone
    :header-rows: 1
@@ -504,20 +516,27 @@ synthesis.
      - cells
      - area (um2)
    * - ``vit_acs``, one of 16
-     - 156
-     - 1,740
+     - 157
+     - 1,750
    * - ``vit_bmu``
-     - 517
-     - 10,220
+     - 771
+     - 12,160
    * - ``vit_pmu``
-     - 1,511
-     - 43,570
+     - 2,013
+     - 48,810
+   * - ``vit_best_state``
+     - 955
+     - 13,330
    * - ``vit_survivor``
-     - 76
-     - 3,260 and 192,590 of macros
+     - 78
+     - 3,330 and 192,530 of macros
    * - ``vit_traceback``
-     - 918
-     - 24,580
+     - 1,084
+     - 27,420
+
+The ``vit_bmu`` figures include 228 buffers (1,650 um2) on output ports that
+carry equal values. Inside ``vit_decoder`` these ports are plain nets and need
+no buffers.
 
 Sizes
 -----
