@@ -107,10 +107,6 @@ outcome to timing, the case holds only what is fixed:
 * While ``msc_ready`` is held low beyond 2,048 cycles, bytes may be lost.
   The received bytes must then be the expected stream with some bytes left
   out, and the number left out must equal the rise of ``msc_overruns``.
-* In ``msc_stall`` the stream is checked the same way during each stall, so
-  that a lost byte is counted and does not end the run. After the stall
-  every byte of the frames closed so far must have come and none may be
-  missing, and exact checking resumes.
 * ``error_free`` expects the payload that the transmitter sent, not the
   model receiver's bytes, since the model shares the decoder's traceback.
 * Counters that depend on the lost words are checked against the range
@@ -200,10 +196,9 @@ the RTL files of ``design.json`` and the kit's SRAM models, runs every entry
 of the bench's ``plusargs`` from a random start state (``BENCH_SEED``, 7 by
 default, or 0 for registers at zero), prints each verdict and a closing
 count, and exits with an error if any run fails. The build goes to
-``build/bench`` or to the folder in ``BENCH_BUILD``. ``BENCH_RUNS`` names a
-subset of the runs, and ``BENCH_ACS_UNITS`` (8, 16 or 32) builds the RTL with
-that many ACS units through the define ``BENCH_ACS_UNITS``. Without it the
-instance takes no parameter, as a gate netlist needs.
+``build/bench`` or to the folder in ``BENCH_BUILD``. The instance takes no
+parameter, as a gate netlist needs, so the bench builds the design's default
+of 16 ACS units.
 
 .. list-table::
    :header-rows: 1
@@ -297,18 +292,19 @@ instance takes no parameter, as a gate netlist needs.
        the overruns counted
      - R6, C5, output buffer rule
    * - ``error_free``
-     - EEP-4B at n = 2 and n = 1 and UEP row 0 in one table, 48 CIFs of
-       soft values with the right sign, magnitudes drawn from 1 to 7 in the
-       first 24 CIFs and 7 in the others; every frame must equal the
-       payload sent
+     - EEP-4B at n = 2 and n = 1 and UEP row 0 in one table, 24 CIFs of
+       soft values with the right sign and magnitudes drawn from 1 to 7, so
+       nine frames of each subchannel; every frame must equal the payload
+       sent
      - traceback convergence at the punctured rates, energy dispersal,
        time interleaving against the transmitter
    * - ``msc_stall``
      - four EEP-2A subchannels of 8 CUs at CUs 100 to 131; twice a CIF of
        CUs 100 and 101 only, the next CIF start 40 us later and a pause for
-       the 30 erased CUs, and ``msc_ready`` low for 1,500 cycles from the
-       first cycle with ``msc_valid`` low 500 (then 600) cycles after that
-       CIF start; no byte missing and ``msc_overruns`` 0 after each stall
+       the 30 erased CUs, and ``msc_ready`` low for exactly 1,500 cycles
+       from 589 (then 825) cycles after that CIF start, where ``msc_valid``
+       is low; every byte checked exactly and ``msc_overruns`` read 0 after
+       each stall
      - the 1,500-cycle rule of :doc:`interface` with the decoder at full
        speed, meant for every ``ACS_UNITS``
 
@@ -323,7 +319,9 @@ Below 273 CUs (68 groups) bank 4 of the deinterleaver is never used, and at
 245 CUs the mutant that inverts the read enable of bank 4 survived. Its four
 frames must also hold 9,540 data bits or more for 21.82 Mbit/s, since the
 figure leaves out six tail steps a frame. ``make cases`` fails on a workload
-below either bound. No run was shortened.
+below either bound. ``error_free`` sends 24 CIFs, the 15 that fill the time
+deinterleaver and nine with checked frames, because the bench is run once
+for every mutant.
 
 .. list-table:: Run lengths
    :header-rows: 1
@@ -373,6 +371,14 @@ below either bound. No run was shortened.
      - 5,888
      - 4 ms
      - 5.1 s
+   * - ``error_free``
+     - 11,712
+     - 7 ms
+     - not measured
+   * - ``msc_stall``
+     - 6,176
+     - 4 ms
+     - not measured
 
 Sign-off notes that the runs take 69 s together, above the 40 s that it
 advises for gate simulation and mutants. This is open.
@@ -415,13 +421,25 @@ Other unit counts
 ~~~~~~~~~~~~~~~~~
 
 Sign-off builds the bench at the default of 16 ACS units only.
-``BENCH_ACS_UNITS=8`` or ``32`` builds it with that many units. At commit
-50f3467 the runs ``error_free``, ``msc_stall``, ``workload`` and
-``reset_fec`` passed at 8, 16 and 32 units, for example with
+``tb/run_units.sh`` builds and runs it at 8, 16 or 32 units, for example
+with
 
-    BENCH_ACS_UNITS=32 BENCH_RUNS="error_free msc_stall workload reset_fec" tb/run_bench.sh
+    tb/run_units.sh 32 error_free msc_stall workload reset_fec
 
-.. list-table:: Runs at other unit counts, commit 50f3467
+The script makes a project root in its build folder (``build/units/N``, or
+the folder in ``UNITS_BUILD``) that holds a copy of ``design.json`` with the
+bench runs narrowed to those named (all of them when none is named), the
+design's ``tb/run_bench.sh`` unchanged, and links to ``rtl``, ``tests``,
+``doc`` and ``tb/models``. Its copy of the testbench differs in the instance
+line only, where ``baguala_fec dut (`` becomes ``baguala_fec
+#(.ACS_UNITS(N)) dut (``. It then runs that ``run_bench.sh`` with the build
+in ``BENCH_BUILD``. The script fails with a message for a unit count other
+than 8, 16 or 32, for a name that is not a bench run, for a testbench in
+which the instance line is not found exactly once, and for a failed run. It
+was seen to fail for 12 units and for a testbench copy with the instance
+renamed.
+
+.. list-table:: Runs at other unit counts, commit 02f2f82
    :header-rows: 1
 
    * - units
@@ -446,10 +464,11 @@ Sign-off builds the bench at the default of 16 ACS units only.
      - pass
 
 At commit d1c894a, where ``msc_out`` held 64 bytes at every unit count and
-block tracebacks started in state 0, ``msc_stall`` failed at 32 units on the
-first stall (``msc_overruns`` read 30 and 30 bytes were missing) and passed
-at 8 and 16 units, and ``error_free`` failed at 8, 16 and 32 units (byte 31
-of the stream wrong).
+block tracebacks started in state 0, the same cases on the same testbench
+gave these results. ``msc_stall`` failed at 32 units on the first stall
+(``msc_overruns`` read 23, and byte 265 of the stream was wrong) and passed
+at 8 and 16 units. ``error_free`` failed at 8, 16 and 32 units (byte 31 of
+the stream wrong).
 
 Throughput
 ~~~~~~~~~~
@@ -560,8 +579,7 @@ Not covered
   unknown-value checks therefore never run. ``check-four-state`` checks the
   control outputs after reset on the RTL and the routed netlist.
 * ``ACS_UNITS`` other than the default in sign-off, since a run may not
-  override parameters. ``BENCH_ACS_UNITS`` builds them with
-  ``tb/run_bench.sh`` only.
+  override parameters. ``tb/run_units.sh`` builds them outside sign-off.
 * Of the 64 UEP rows, rows 0, 4 and 35 are decoded. EEP levels are decoded
   at n = 1 and 2, and EEP-4B also at n = 11, not at other sizes.
 * Counter saturation and wrap, the 32-bit counters' wrap in particular.
@@ -578,3 +596,10 @@ Open points
 * After all three resets the ring's configuration is empty, so the reloaded
   table equals the empty applied one and is discarded. The bench writes the
   table again and checks only what follows.
+* The stalls of ``msc_stall`` start at a fixed time after the CIF start.
+  The testbench does not check that ``msc_valid`` is low as ``msc_ready``
+  falls, so the two times must be checked again when the decoder's output
+  timing changes. At commit 02f2f82 the buffer was empty at both falls at
+  8, 16 and 32 units. Read from the pointers of ``msc_out`` in a copy of
+  the testbench, it held at most 24, 48 and 88 bytes with the port register
+  in the first stall, against 65, 65 and 129 places.
