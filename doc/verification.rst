@@ -439,7 +439,7 @@ which the instance line is not found exactly once, and for a failed run. It
 was seen to fail for 12 units and for a testbench copy with the instance
 renamed.
 
-.. list-table:: Runs at other unit counts, commit 02f2f82
+.. list-table:: Runs at other unit counts, commit 88e63d2
    :header-rows: 1
 
    * - units
@@ -599,7 +599,7 @@ Open points
 * The stalls of ``msc_stall`` start at a fixed time after the CIF start.
   The testbench does not check that ``msc_valid`` is low as ``msc_ready``
   falls, so the two times must be checked again when the decoder's output
-  timing changes. At commit 02f2f82 the buffer was empty at both falls at
+  timing changes. At commit 88e63d2 the buffer was empty at both falls at
   8, 16 and 32 units. Read from the pointers of ``msc_out`` in a copy of
   the testbench, it held at most 24, 48 and 88 bytes with the port register
   in the first stall, against 65, 65 and 129 places.
