@@ -84,13 +84,33 @@ tcl("set_thread_count $route_threads")
 rule_name = tcl("set clock_trunk_rule")
 trunks = trunk_tools.trunk_nets(block, rule_name)
 growth = trunk_tools.rule_growth(block, rule_name, tcl("set clock_trunk_layers").split())
-held, guides, obstructions = trunk_tools.hold(block, trunks, growth)
-print(f"eco: {len(held)} trunk nets held")
-tcl(f"detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc {reports}/7_3_eco_drc.rpt")
-violations = int(tcl("drt::detailed_route_num_drvs"))
-taken = trunk_tools.release(held, guides, obstructions)
-if taken:
-    sys.exit(f"eco: the router gave {len(taken)} held trunk nets a wire: {' '.join(taken[:5])}")
+
+
+def route_around_trunks(report):
+    held, guides, obstructions = trunk_tools.hold(block, trunks, growth)
+    print(f"eco: {len(held)} trunk nets held")
+    tcl(f"detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc {report}")
+    violations = int(tcl("drt::detailed_route_num_drvs"))
+    taken = trunk_tools.release(held, guides, obstructions)
+    if taken:
+        sys.exit(f"eco: the router gave {len(taken)} held trunk nets a wire: {' '.join(taken[:5])}")
+    return violations
+
+
+violations = route_around_trunks(reports / "7_3_eco_drc.rpt")
+
+# A net routed again can break the antenna rule (run 023 left one Metal3 run at 220 against 200), so diodes are
+# added in rounds as in the route stage, with the trunks held while the repair runs.
+for number in range(int(tcl("set antenna_rounds"))):
+    if tcl(f"check_antennas -report_file {reports}/7_3_eco_antennas_{number}.txt") == "0":
+        break
+    held, guides, obstructions = trunk_tools.hold(block, trunks, {})
+    tcl("repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin")
+    for net, wire in held:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    trunk_tools.release(held, guides, obstructions)
+    violations = route_around_trunks(reports / f"7_3_eco_drc_{number}.rpt")
 antennas = int(tcl(f"check_antennas -report_file {reports}/7_3_eco_antennas.txt"))
 print(f"eco: the router ended with {violations} violations, {antennas} nets break the antenna rule")
 if violations or antennas:
