@@ -154,8 +154,12 @@ $(BUILD)/7_route.odb: $(STAMPS)/7_route
 $(STAMPS)/7_3_eco: FORCE | $(BUILD)/7_route.odb
 	$(call hash_inputs,$@,$(BUILD)/7_route.odb flow/eco.py flow/eco_extract.tcl flow/trunks.py flow/route_opens.py flow/timing.tcl flow/kit.tcl flow/sdc/func.sdc $(FLOW_COMMON),)
 
+# A second round works on the extraction of the first one's result, since the first round's repair can leave a
+# miss there (run 023: one fast-corner hold miss of 10 ps). It puts a delay cell in front of each such miss.
 $(BUILD)/7_3_eco.odb: $(STAMPS)/7_3_eco
-	timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/eco.py 2>&1 | tee $(LOGS)/7_3_eco.log
+	ECO_SOURCE=7_route ECO_TARGET=7_3_eco_0 timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/eco.py 2>&1 | tee $(LOGS)/7_3_eco_0.log
+	@test -f $(BUILD)/7_3_eco_0.odb
+	ECO_SOURCE=7_3_eco_0 ECO_TARGET=7_3_eco ECO_DIRECT=1 timeout $(ROUTE_TIMEOUT) $(OPENROAD) -no_splash -python -exit flow/eco.py 2>&1 | tee $(LOGS)/7_3_eco.log
 	@test -f $@
 
 # fill, final database, netlist, parasitics at each corner, GDS

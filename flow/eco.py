@@ -17,17 +17,20 @@ tcl("source $::env(FLOW_DIR)/kit.tcl")
 tcl("source $::env(FLOW_DIR)/timing.tcl")
 build = Path(tcl("set build"))
 reports = Path(tcl("set reports"))
-source = build / "7_route.odb"
-target = build / "7_3_eco.odb"
+source_name = os.environ.get("ECO_SOURCE", "7_route")
+target_name = os.environ.get("ECO_TARGET", "7_3_eco")
+source = build / f"{source_name}.odb"
+target = build / f"{target_name}.odb"
 flow_dir = Path(os.environ["FLOW_DIR"])
 
 # parasitics of the routed layout, extracted as the final stage does
 extraction = subprocess.run(["openroad", "-no_init", "-exit", str(flow_dir / "eco_extract.tcl")],
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-(build / "logs" / "7_3_eco_extract.log").write_text(extraction.stdout)
-spefs = {corner: build / "eco" / f"7_route_{corner}.spef" for corner in ("slow", "fast")}
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            env={**os.environ, "ECO_SOURCE": source_name})
+(build / "logs" / f"{target_name}_extract.log").write_text(extraction.stdout)
+spefs = {corner: build / "eco" / f"{source_name}_{corner}.spef" for corner in ("slow", "fast")}
 if extraction.returncode != 0 or not all(spef.is_file() for spef in spefs.values()):
-    sys.exit("eco: the extraction failed, see logs/7_3_eco_extract.log")
+    sys.exit(f"eco: the extraction failed, see logs/{target_name}_extract.log")
 
 tcl("read_corners {slow fast}")
 tcl(f"read_db {source}")
@@ -40,7 +43,7 @@ tcl("set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers
     "-clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]")
 tcl("foreach {layer adjustment} $groute_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
 block = design.getBlock()
-tcl(f"report_corner_slack {reports}/7_3_eco_before_slack.txt")
+tcl(f"report_corner_slack {reports}/{target_name}_before_slack.txt")
 
 # Hold at the fast corner rests on the clock tree's extracted delays, which global routing underestimates on
 # gated branches, so the last misses are mended here on extracted parasitics. Shift paths share the tree and are
@@ -55,9 +58,41 @@ for inst in block.getInsts():
     if inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
 tcl("global_route -start_incremental")
+
+# In the second round a miss left on the extraction gets a delay cell in front of its pin. Once the resizer has
+# changed the netlist it no longer times every net on the extraction, and in run 023 it counted a miss on a plain
+# register-to-register wire (u_vit_decoder.in_soft[9]_reg/D, -10 ps at fast) as mended in both rounds.
+if os.environ.get("ECO_DIRECT") == "1":
+    misses = tcl("""
+      set misses {}
+      foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+          set pin [get_full_name [get_property $path endpoint]]
+          if {[lsearch -exact $misses $pin] < 0} {
+            lappend misses $pin
+          }
+        }
+      }
+      join $misses "\n"
+    """).split()
+    for index, pin in enumerate(misses):
+        tcl(f"""
+          set load [sta::sta_to_db_pin [get_pins {{{pin}}}]]
+          set net [$load getNet]
+          set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $hold_cells end]] hold_direct_{index}]
+          set delayed [odb::dbNet_create [ord::get_db_block] hold_direct_net_{index}]
+          $load disconnect
+          $load connect $delayed
+          [$cell findITerm A] connect $net
+          [$cell findITerm X] connect $delayed
+          $cell setLocation {{*}}[[$load getInst] getLocation]
+          $cell setPlacementStatus PLACED
+        """)
+    print(f"eco: {len(misses)} hold misses on the extraction given a delay cell each: {' '.join(misses[:5])}")
+
 tcl("repair_timing -hold -hold_margin $hold_margin")
 added = [inst for inst in block.getInsts() if inst.getId() not in before]
-tcl(f"report_corner_slack {reports}/7_3_eco_slack.txt")
+tcl(f"report_corner_slack {reports}/{target_name}_slack.txt")
 tcl("detailed_placement")
 for inst in block.getInsts():
     if inst.getId() in status:
@@ -97,12 +132,12 @@ def route_around_trunks(report):
     return violations
 
 
-violations = route_around_trunks(reports / "7_3_eco_drc.rpt")
+violations = route_around_trunks(reports / f"{target_name}_drc.rpt")
 
 # A net routed again can break the antenna rule (run 023 left one Metal3 run at 220 against 200), so diodes are
 # added in rounds as in the route stage, with the trunks held while the repair runs.
 for number in range(int(tcl("set antenna_rounds"))):
-    if tcl(f"check_antennas -report_file {reports}/7_3_eco_antennas_{number}.txt") == "0":
+    if tcl(f"check_antennas -report_file {reports}/{target_name}_antennas_{number}.txt") == "0":
         break
     held, guides, obstructions = trunk_tools.hold(block, trunks, {})
     tcl("repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin")
@@ -110,8 +145,8 @@ for number in range(int(tcl("set antenna_rounds"))):
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     trunk_tools.release(held, guides, obstructions)
-    violations = route_around_trunks(reports / f"7_3_eco_drc_{number}.rpt")
-antennas = int(tcl(f"check_antennas -report_file {reports}/7_3_eco_antennas.txt"))
+    violations = route_around_trunks(reports / f"{target_name}_drc_{number}.rpt")
+antennas = int(tcl(f"check_antennas -report_file {reports}/{target_name}_antennas.txt"))
 print(f"eco: the router ended with {violations} violations, {antennas} nets break the antenna rule")
 if violations or antennas:
     sys.exit("eco: the routed ECO is not clean")
@@ -121,5 +156,5 @@ check = subprocess.run(["openroad", "-no_splash", "-python", "-exit", str(flow_d
                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 print(check.stdout)
 if check.returncode != 0 or not re.search(r"^route_opens: PASS", check.stdout, re.MULTILINE):
-    target.rename(build / "7_3_eco_open.odb")
-    sys.exit("eco: an open net after the ECO, database kept as 7_3_eco_open.odb")
+    target.rename(build / f"{target_name}_open.odb")
+    sys.exit(f"eco: an open net after the ECO, database kept as {target_name}_open.odb")

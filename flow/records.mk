@@ -2,7 +2,7 @@ RECORD_OUT ?= $(BUILD)/records
 RECORD_NEGATIVE ?= $(RECORD_OUT)/negative
 RECORD_CASES ?= tests/cases/records
 RECORD_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
-RECORD_REPAIR_LOGS ?= $(LOGS)/6_cts.log $(LOGS)/7_1_groute.log $(LOGS)/7_3_eco.log
+RECORD_REPAIR_LOGS ?= $(LOGS)/6_cts.log $(LOGS)/7_1_groute.log $(LOGS)/7_3_eco_0.log $(LOGS)/7_3_eco.log
 export RECORD_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN)"))["clocks"]))' 2>/dev/null)
 RECORD_AREA_POWER = $(RUN) $(OPENROAD) -no_splash -python -exit flow/record_area_power.py
 # power of each instance, as the sign-off run computed it
