@@ -328,4 +328,5 @@ output buffer at 32 units held.
      - minor
      - the rule holds when ``msc_valid`` is low in the cycle in which
        ``msc_ready`` falls
-     - run ``msc_stall``, which starts each stall that way
+     - run ``msc_stall``, whose stalls start where ``msc_valid`` was low at
+       8, 16 and 32 units, though the bench does not check it

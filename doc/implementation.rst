@@ -851,9 +851,20 @@ repairs hold with the 0.05 ns margin of the earlier stages (``scan_en`` and
 ``test_mode`` set free for the shift paths), and legalizes only the new delay
 cells. The nets on their pins lose their wires and are routed again in a
 detailed route of the whole block, with the trunks held as in the route stage,
-so that the router cannot edit them. The stage stops on any router violation,
-antenna violation or open net, and writes ``7_3_eco.odb``, which the final
-stage reads.
+so that the router cannot edit them. Antennas on the nets routed again are
+repaired in rounds with the trunks held, as in the route stage. The stage
+stops on any router violation, antenna violation left or open net.
+
+The ECO runs twice. The first round works on ``7_route.odb`` and writes
+``7_3_eco_0.odb``, and the second extracts that database and writes
+``7_3_eco.odb``, which the final stage reads. Once the resizer has inserted a
+cell it no longer times every net on the extraction, so the first round can
+count a miss as mended that is still there on the extraction of its result.
+In run 023 this left ``u_vit_decoder.in_soft[9]_reg/D``, on a plain
+register-to-register wire, at -0.010 ns at the fast corner, and a second
+round with the repair alone did the same. The second round therefore first
+puts a ``sg13g2_dlygate4sd3_1`` in front of every pin that misses hold on the
+extraction, and then repairs to the margin.
 
 The first routed layout had 137 pins over the 1.2 ns slew limit at the slow
 corner, on long nets from weak flops. One of them, 830 um from a read-data
@@ -1116,8 +1127,9 @@ Stages
        ``reports/7_route_*``
    * - ``7_3_eco``
      - ``flow/eco.py`` (Python on OpenDB), ``flow/eco_extract.tcl``
-     - ``7_3_eco.odb`` (``7_3_eco_open.odb`` where a net is open),
-       ``eco/7_route_CORNER.spef``, ``reports/7_3_eco_*``
+     - ``7_3_eco_0.odb`` and ``7_3_eco.odb`` (``_open`` where a net is
+       open), ``eco/7_route_CORNER.spef``, ``eco/7_3_eco_0_CORNER.spef``,
+       ``reports/7_3_eco_*``
    * - ``8_final``
      - ``flow/final.tcl``, ``flow/report.tcl``, ``flow/gds.py`` and
        ``flow/final_image.py`` (KLayout)
