@@ -503,13 +503,13 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
    * - target
      - script
      - measures
-     - run 020
+     - run 024
    * - ``check-clock-slew``
      - ``checks/clock_slew.tcl``
      - slew at every pin of the clock trees (buffers, gates, macro and
        register clock pins) at each corner and mode, in a session each,
        against 0.6 ns
-     - pass, worst 0.383 ns at the slow corner
+     - pass, worst 0.271 ns at the slow corner
    * - ``check-trunks``
      - ``checks/trunk_report.py``
      - rule, routed length and narrowest width of every trunk net on every
@@ -517,7 +517,7 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
        each pin of the net (derived in the implementation document): width
        fails on wire below twice its layer's default width, and layer on
        wire off Metal4 and Metal5
-     - pass, width 0 and layer 0 of 1,035 nets
+     - pass, width 0 and layer 0 of 1,086 nets
    * - ``check-tm2``
      - ``checks/tm2_spacing.py``
      - the block's own TopMetal2 use and the kit's TM2.bR spacing in the GDS
@@ -525,12 +525,14 @@ segment of ``clknet_5_3_0_clk_fec_regs``, so it needs a routed build.
    * - ``check-util-l``
      - ``checks/utilization_l.py``
      - cells and macros over the area of the L at the floorplan, 51% to 53%
-     - pass, 51.91%
+     - pass, 52.23%
    * - ``check-four-state``
      - ``checks/four_state.sh``
-     - Icarus runs of the RTL and of the routed netlist from unknown
-       registers: no control output unknown after reset
-     - pass
+     - Icarus runs of the RTL and of the routed netlist (``6_final.v``) from
+       unknown registers: no control output unknown after reset
+     - RTL pass; routed netlist fail, ``scan_out[8:1]`` unknown in all 1,247
+       samples, because those chains end on registers without reset
+       (``signoff/pending``)
    * - ``check-scan-flush``
      - ``checks/scan_flush.sh``
      - a marked pattern shifted through every chain of the routed netlist

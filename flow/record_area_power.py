@@ -31,7 +31,8 @@ block = design.getBlock()
 if block is None:
     fail(f"{database} holds no block")
 dbu = block.getDbUnitsPerMicron()
-hold_name = re.compile(r"hold\d+")
+# the resizer names its cells holdN, the ECO its direct delay cells hold_direct_N
+hold_name = re.compile(r"hold(_direct_)?\d+")
 hold_masters = Counter()
 hold_area = 0.0
 for inst in block.getInsts():

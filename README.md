@@ -12,26 +12,32 @@ RS(204,188) decoder to an MPEG-2 transport stream. It is one flat level,
 
 ![routed layout](runs/baguala_fec_final.png)
 
-Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 020's
+Metal4 (blue), Metal5 (green) and the TopMetal1 straps (red) of run 023's
 GDS, the released layout, drawn by `flow/final_image.py`. The grey boxes are
 the SRAMs.
 
-The signed-off release is **release 1.3**. Its figures come from run 020,
-made at commit 37dadb1 at 4 threads (the detailed router at 8) in a clean
-clone with a build folder that started empty, with the frozen RTL of commit
-26f4175 and the frozen outline. Release 1.3 sizes every clock tree cell to
-its load, which took the power from 25.07 to 16.30 mW, and balances each
-tree again after the sizing, so that the port registers stay within sign-off's
-skew limit. The layout picture, `views/` and `runs/signoff.csv` are release
-1.3's.
+The current release is **release 1.4**. Its block tracebacks start in the
+state with the smallest path metric, so that frames without channel errors
+decode exactly at the punctured rates of up to 8/9, and `msc_out` is sized
+by `ACS_UNITS` (64 bytes at the default 16 units, 128 at 32). The RTL is
+that of commit 50f3467, the outline is the frozen one, and the hold ECO runs
+in two rounds. Its figures come from run 023 (`make views` in the project's
+tree from an empty build folder, at 4 threads with the detailed router at
+8), whose stage inputs are those of commit e7074f4, and from run 024, the
+sign-off command and the project's checks on that build
+(`runs/024-release-1.4.rst`). A rebuild in a clean clone gave files
+identical to run 023's up to the trunk stage and was stopped in the route
+stage for lack of time, so release 1.4 has not been rebuilt whole from a
+clean checkout. The layout picture, `views/` and
+`runs/signoff.csv` are release 1.4's.
 
-Release 1.3 is **signed off**. The sign-off command gives SIGNOFF PASS on it
-(29 checks passed; lock is checked in the project's own tree), every
-check of the project's own passes, and `signoff run --release` passes as
-recorded in `runs/020-release-1.3.rst`. The trunk report shows every one of
-the 1,035 clock trunk nets on the double-width rule and on Metal4 and Metal5
-outside its 1.68 um pin windows. Release 1.2 (run 016, commit 2942db6) is
-the release before it.
+Release 1.4 is **not signed off**. In run 024 the sign-off command passed every check that had ended when this release was committed, and its DRC was still running. The project's
+four-state check fails on the routed netlist, which it reads since this
+release: 8 of the 10 `scan_out` bits are unknown after reset, because those
+scan chains end on registers without reset. The miss stands in
+`signoff/pending`. Release 1.3 (run 020, commit 37dadb1) is the last release
+that signed off, and it decodes some error-free frames wrongly at EEP-B
+level 4 and UEP row 0.
 
 ## Targets
 
@@ -40,23 +46,25 @@ Figures name the run that made them (records in `runs/`, table in
 testbench's `workload` run in sign-off's bench check. The block has one
 level, so its flat timing is the level's own.
 
-| target | specification | measured (run 020, release 1.3, on extracted parasitics) | status |
+| target | specification | measured (run 023 layout, run 024 sign-off, on extracted parasitics) | status |
 |---|---|---|---|
-| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.575 ns in `func`, +20.483 ns in `shift` | met |
-| hold | 50 ps uncertainty, fast corner too | +0.055 ns slow, +0.020 ns fast | met |
-| decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench) | met in simulation |
-| size | about 32,000 instances | 32,027 cells at synthesis, `ACS_UNITS` = 16 | met |
-| utilization over the L | 52% at the floorplan | 51.91% | met |
-| max transition, data | 1.2 ns | no pin over at any corner, worst 1.102 ns at slow | met |
-| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.383 ns worst tree pin at slow (own check); 78 ps worst register clock pin at typical | met |
-| skew at port registers | 0.5 ns for `clk_fec` and `clk_demod`, 1.5 ns for `ring_clk` (sign-off) | 0.208, 0.079 and 0.272 ns at the slow corner | met |
-| clock trunks | Metal4/Metal5, double width, none on default rules | all 1,035 on the double-width rule; none with wire below double width or off Metal4/Metal5 outside its 1.68 um pin windows (trunk report) | met |
-| static IR drop | 3% per rail | 0.040% VSS, 0.064% VDD | met |
+| clock `clk_fec` | 87.5 MHz (11.428 ns), slow corner, derates 1.113/0.95, 3% uncertainty | setup slack +0.072 ns in `func`, +20.334 ns in `shift` | met |
+| hold | 50 ps uncertainty, fast corner too | +0.090 ns slow, +0.050 ns fast | met |
+| decoder throughput | at least 21.8 Mbit/s | 21.836 Mbit/s (bench, run 024) | met in simulation |
+| error-free frames | decoded exactly | 27 frames at EEP-B level 4 (n = 1, 2) and UEP row 0 equal the payload (bench `error_free`) | met in simulation |
+| size | about 32,000 instances | 33,596 cells at synthesis, 31,986 without buffers, `ACS_UNITS` = 16 | met |
+| utilization over the L | 52% at the floorplan | 52.23% (own check) | met |
+| max transition, data | 1.2 ns | no pin over at any corner (sign-off) | met |
+| max transition, clock | 0.6 ns, and 150 ps at register clock pins at the typical corner | 0.271 ns worst tree pin at slow (own check); 79 ps worst register clock pin at typical | met |
+| skew at port registers | 0.5 ns for `clk_fec` and `clk_demod`, 1.5 ns for `ring_clk` (sign-off) | 0.215, 0.117 and 0.287 ns at the slow corner | met |
+| clock trunks | Metal4/Metal5, double width, none on default rules | all 1,086 on the double-width rule; none with wire below double width or off Metal4/Metal5 outside its 1.68 um pin windows (trunk report) | met |
+| static IR drop | 3% per rail | 0.041% VSS, 0.062% VDD (0.50 and 0.74 mV) | met |
 | port budgets | 6.9 ns in, 4.6 ns out, ring 20 ns | met in sign-off's sdc check | met |
-| DRC, LVS | kit's deck, no waiver | both pass | met |
+| DRC, LVS | kit's deck, no waiver | LVS passes; DRC had not ended when the release was committed | open |
 | TopMetal2 | left to the chip | no shape (own check) | met |
 | abstract | the L as OVERLAP, nothing over the notch | two OVERLAP rectangles, no obstruction or pin in the notch (own check) | met |
-| power | at most 19.5 mW, clock network at most 9.5 mW, `workload` at the typical corner | 16.30 mW, clock network 6.447 mW (release 1.2: 25.07 and 15.125 mW) | met |
+| power | at most 19.5 mW, clock network at most 9.5 mW, `workload` at the typical corner | 16.55 mW, clock network 6.634 mW (release 1.3: 16.30 and 6.447 mW) | met |
+| four-state check | no control output unknown after reset, RTL and routed netlist | RTL passes; routed netlist fails, `scan_out[8:1]` unknown after reset (own check) | missed, in `signoff/pending` |
 
 ## Layout of the repository
 
@@ -93,6 +101,8 @@ module, the IHP SG13G2 kit at `$PDK_ROOT` and the ORFS platform files at
                      # placement, floorplan, derate and fault checks,
                      # signoff --early
     make test        # the testbench alone (BENCH_SEED=0 starts from zeros)
+    tb/run_units.sh 32 msc_stall error_free
+                     # bench runs at 8, 16 or 32 ACS units
     make model       # the model's self-test
     make cases       # regenerate tests/cases from the model
     make place       # synthesis to detailed placement under build/
@@ -116,21 +126,28 @@ figures from it.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The `clk_fec` register skew at the slow
-corner is 0.920 ns in release 1.3, against 0.694 ns in release 1.2, because
-one trunk net runs round the lower survivor memory and its 159 Viterbi
-traceback registers arrive 0.4 ns late. The port registers stay within
-0.208 ns of the mean. The cause is recorded in
-`runs/021-late-branch-trial.rst`, with a trial that sizes the tree cells again
-on global-route parasitics. It brought the skew to 0.623 ns on the route
-stage's extraction but stopped at the hold ECO on one trunk that broke the
-antenna rule, so it is not in the flow. The fast-corner hold slack is 20 ps.
-The clock tree sizing and balance are recorded in
-`runs/017-tree-cell-sizes.rst`, `runs/018-release-1.3-candidate.rst` and
-`runs/019-tree-balance.rst`, the trunk work before them in
+`signoff/pending` holds one row, the four-state check on the routed netlist:
+eight scan chains end on registers without reset, which drive `scan_out[8:1]`
+straight in mission mode, so those bits are unknown after reset. The fix
+belongs in the scan stage, which must end every chain on a register that its
+domain's reset clears, and it needs a layout from the scan stage on
+(`runs/023-release-1.4-views.rst`). Release 1.4 was not rebuilt in a clean
+clone, and `signoff run --release` was not run on it, since its pending row
+would fail that bar.
+
+The setup margin is 0.072 ns, on paths into `tdi_transpose_in` and
+`cu_filter`, against 0.575 ns in release 1.3. Why these paths lost margin was
+not traced. The `clk_fec` register skew at the slow corner is 0.881 ns,
+because one trunk net runs round the lower survivor memory
+(`runs/021-late-branch-trial.rst`); the port registers stay within 0.215 ns
+of the mean. The best-state traceback and its timing are recorded in
+`runs/022-best-state-timing.rst`, the two-round hold ECO in
+`runs/023-release-1.4-views.rst`. The clock tree sizing and balance are
+recorded in `runs/017-tree-cell-sizes.rst`, `runs/018-release-1.3-candidate.rst`
+and `runs/019-tree-balance.rst`, the trunk work before them in
 `runs/010-trunk-routing.rst`, `runs/011-closure.rst`,
 `runs/013-trunk-rule-and-rounds.rst` and
-`runs/015-tree-spacing-and-trunk-rounds.rst`. After the freeze an RTL change
-needs a reason from a report, a review or a failing test. Known weaknesses of
-the design are listed in the specification, and the open points of
-verification in `doc/verification.rst`.
+`runs/015-tree-spacing-and-trunk-rounds.rst`. No ECO script or patch outside
+the flow exists, so none is kept for an older commit. Known weaknesses of the
+design are listed in the specification, and the open points of verification
+in `doc/verification.rst`.
