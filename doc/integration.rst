@@ -9,14 +9,16 @@ asynchronous clocks, three active-low resets and ten scan chains. The ports
 and their behaviour are given in :doc:`interface`, and the floorplan with its
 derivation in :doc:`implementation`.
 
-The figures below are those of run 020 (commit 37dadb1), release 1.3. Each
-table is one output of ``make records`` or of the sign-off report, named in
-its caption, so that it can be renewed from the next run.
+The figures below are those of release 1.4 (commit e7074f4) in its default
+build of 16 ACS units. The layout and its records are those of run 023, and
+run 024 is the sign-off run on that build. Each table is one output of
+``make records`` or of the sign-off report, named with its run in the
+caption, so that it can be renewed from the next run.
 
 Outline
 -------
 
-.. list-table:: Outline, run 020
+.. list-table:: Outline, run 023
    :header-rows: 1
 
    * - item
@@ -52,7 +54,7 @@ Buses run in index order from the first position. Pins are 9.6 um apart on
 the south edges and 9.24 to 9.66 um on the west edges, on the track grid.
 ``records/pins.txt`` lists every pin.
 
-.. list-table:: Signal pins, ``records/pins.txt``, run 020
+.. list-table:: Signal pins, ``records/pins.txt``, run 023
    :header-rows: 1
 
    * - edge
@@ -196,7 +198,7 @@ The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, which run
 north-south over the whole L. The chip connects to them with TopMetal2
 stripes and TopVia2.
 
-.. list-table:: Supply pins, ``records/pins.txt``, run 020
+.. list-table:: Supply pins, ``records/pins.txt``, run 023
    :header-rows: 1
 
    * - net
@@ -268,25 +270,24 @@ The block's share is its static drop at the power below, with the supply held
 ideal at its 46 pin straps of each net. The chip keeps the rest for its own
 grid.
 
-.. list-table:: Static drop at the typical corner (1.2 V), sign-off report, run 020
+.. list-table:: Static drop at the typical corner (1.2 V), sign-off run 024
    :header-rows: 1
 
    * - rail
      - block
      - left to the chip
    * - ``VDD``
-     - 0.064% (0.763 mV)
-     - 2.94% (35.2 mV)
+     - 0.062% (0.738 mV)
+     - 2.94% (35.3 mV)
    * - ``VSS``
-     - 0.040% (0.477 mV)
+     - 0.041% (0.496 mV)
      - 2.96% (35.5 mV)
 
-On ``VSS`` the largest drop is at the clock tree buffer
-``clkbuf_6_44_0_clk_fec_regs`` at (2534.28, 661.12) um in the east leg. On
-``VDD`` it is at ``wire18397``, an ``sg13g2_buf_8`` in the repeater chain
-after ``bank_rdata[117]_reg``, at (1960.76, 1390.59) um in the west leg near
-the inner corner of the L. The east leg's core ends on a row boundary 4.2 um
-below the notch, and the straps reach the rails of its top row as well.
+On ``VDD`` the largest drop is at ``u_sb_fifo.flush_gray[4]_reg`` at
+(2080.37, 1443.47) um. On ``VSS`` it is at the hold buffer ``hold18441`` at
+(218.12, 661.29) um in the west leg. Fill cells beside them show the same drop. The east leg's
+core ends on a row boundary 4.2 um below the notch, and the straps reach the
+rails of its top row as well.
 
 Clocks
 ------
@@ -297,7 +298,7 @@ SDC. Skew is the spread of the insertion delay over the register clock pins
 of a clock. Every SRAM clock pin is tapped ahead of its interface registers
 on purpose, so it is given apart and is not part of the skew.
 
-.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 020
+.. list-table:: Clock insertion delay (ns), ``records/clock_tree_CORNER.txt``, run 023
    :header-rows: 1
 
    * - clock
@@ -307,51 +308,51 @@ on purpose, so it is given apart and is not part of the skew.
      - SRAM clock pins (min, mean, max)
    * - ``clk_fec``
      - slow
-     - 3.001, 3.217, 3.921
-     - 0.920
-     - 2.238, 2.534, 2.859
+     - 2.974, 3.313, 3.854
+     - 0.881
+     - 2.324, 2.612, 2.862
    * - ``clk_fec``
      - typ
-     - 1.851, 1.975, 2.390
-     - 0.539
-     - 1.378, 1.559, 1.740
+     - 1.842, 2.034, 2.356
+     - 0.514
+     - 1.432, 1.602, 1.757
    * - ``clk_fec``
      - fast
-     - 1.189, 1.276, 1.532
-     - 0.344
-     - 0.897, 1.013, 1.116
+     - 1.205, 1.316, 1.509
+     - 0.304
+     - 0.924, 1.039, 1.138
    * - ``clk_demod``
      - slow
-     - 1.241, 1.343, 1.516
-     - 0.275
+     - 1.284, 1.387, 1.526
+     - 0.242
      -
    * - ``clk_demod``
      - typ
-     - 0.765, 0.829, 0.933
-     - 0.168
+     - 0.792, 0.854, 0.937
+     - 0.145
      -
    * - ``clk_demod``
      - fast
-     - 0.492, 0.533, 0.594
-     - 0.102
+     - 0.509, 0.549, 0.600
+     - 0.090
      -
    * - ``ring_clk``
      - slow
-     - 1.850, 1.981, 2.253
-     - 0.403
+     - 1.909, 2.038, 2.325
+     - 0.416
      -
    * - ``ring_clk``
      - typ
-     - 1.144, 1.214, 1.371
-     - 0.227
+     - 1.187, 1.253, 1.412
+     - 0.225
      -
    * - ``ring_clk``
      - fast
-     - 0.743, 0.779, 0.868
-     - 0.126
+     - 0.756, 0.809, 0.898
+     - 0.142
      -
 
-.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 020
+.. list-table:: Clock trees, ``records/clock_tree_CORNER.txt``, run 023
    :header-rows: 1
 
    * - clock
@@ -364,43 +365,43 @@ on purpose, so it is given apart and is not part of the skew.
      - leaf nets
      - port load (slow, typ, fast)
    * - ``clk_fec``
-     - 7,839
+     - 7,971
      - 12
      - 10 to 19
-     - 2,342
-     - 144
-     - 866
-     - 1,621
-     - 129.1, 118.9, 108.8 fF
+     - 2,432
+     - 151
+     - 915
+     - 1,669
+     - 127.8, 117.8, 107.8 fF
    * - ``clk_demod``
      - 758
      - 0
      - 6 to 9
-     - 266
+     - 293
      - 17
-     - 95
-     - 189
-     - 94.7, 87.7, 80.8 fF
+     - 107
+     - 204
+     - 102.6, 94.8, 87.0 fF
    * - ``ring_clk``
      - 521
      - 0
-     - 8 to 10
-     - 195
+     - 9 to 11
+     - 188
      - 2
-     - 74
-     - 124
-     - 127.9, 117.8, 107.9 fF
+     - 64
+     - 127
+     - 120.7, 111.4, 102.2 fF
 
 Levels count the buffers and clock gates from the port to a clock pin. A
 trunk net drives further tree cells and a leaf net only register and SRAM
-clock pins. The trees also hold 301, 90 and 52 dummy loads of the tree
+clock pins. The trees also hold 327, 90 and 57 dummy loads of the tree
 builder, which are not counted as buffers. The port load is the pin and
 wire capacitance that the chip's clock driver sees.
 
 Every trunk net carries the rule ``clock_trunk``, which doubles width and
 spacing on Metal2 to Metal5, and runs on Metal4 and Metal5. Narrower wire
 and other layers are allowed only within 1.68 um of a pin of the net. The
-trunk report (``trunk_report.txt``) passes, with none of the 1,035 trunk nets
+trunk report (``trunk_report.txt``) passes, with none of the 1,086 trunk nets
 failing the width or the layer check.
 
 The chip must give each clock port:
@@ -453,21 +454,21 @@ every clock runs at 25 MHz (40 ns), and ``scan_en`` and ``test_mode`` are
 both 1. In mission mode both are 0. ``test_mode`` also bypasses the reset
 synchronizers, so the reset ports must be held high while the chains shift.
 
-.. list-table:: Scan chains, ``scan_chains.txt``, run 020
+.. list-table:: Scan chains, ``scan_chains.txt``, run 023
    :header-rows: 1
 
    * - chains
      - input and output
      - clock
      - flops
-   * - 0 to 6
+   * - 0, 2, 5
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk_fec``
-     - 980 each
-   * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
+     - 997 each
+   * - 1, 3, 4, 6, 7
+     - ``scan_in[k]``, ``scan_out[k]``
      - ``clk_fec``
-     - 979
+     - 996 each
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_demod``
@@ -483,7 +484,7 @@ wrappers.
 Timing
 ------
 
-.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 020
+.. list-table:: Worst setup slack at the slow corner (ns), ``records/paths_setup_slow_MODE.txt``, run 023
    :header-rows: 1
 
    * - mode
@@ -491,26 +492,28 @@ Timing
      - ``clk_demod``
      - ``ring_clk``
    * - ``func``
-     - +0.575
-     - +5.817
-     - +8.591
+     - +0.072
+     - +5.625
+     - +8.555
    * - ``shift``
-     - +20.483
-     - +21.050
-     - +21.095
+     - +20.334
+     - +20.987
+     - +21.075
 
-The worst hold slack at the fast corner is +0.020 ns in both modes, on
-``clk_fec`` (``records/paths_hold_fast_MODE.txt``). The five worst
-``clk_fec`` setup paths start at the column select ``ti_col_sel[3]_reg``.
+The worst hold slack at the fast corner is +0.050 ns in both modes, on
+``clk_fec`` (``records/paths_hold_fast_MODE.txt``, run 023). The five worst
+``clk_fec`` setup paths start at the column select ``ti_col_sel[1]_reg``.
 Four of them end in ``u_tdi_transpose_in`` and one in ``u_cu_filter``
 (``emit_index[11]_reg``). The worst ``clk_demod`` and ``ring_clk`` paths in
-``func``, and every worst path in ``shift``, are port paths. The worst hold
-path is the functional path from ``dp_soft[15]_reg`` to
-``u_vit_decoder.in_soft[15]_reg``. The next four are at 0.051 ns: two scan
-hops into the scan data input of a flop, one path from a bank address
-register to the address pin of its SRAM, and one more functional path. The
-record names what limits each of the five worst paths by a rule on its start
-and end points, which is printed with it.
+``func``, and every worst path in ``shift``, are port paths. Two hold paths
+share the worst slack in ``func``. One is a scan hop from
+``u_depuncture.copy_form[1]_reg`` into the scan data input of
+``u_depuncture.g_slot[0].slot_bits[65]_reg``, and the other the functional
+path from ``rs_data[4]_reg`` to ``ts_data[4]_reg``, which has 0.051 ns in
+``shift``. The next three are at 0.051 ns: a scan hop on ``clk_demod``, a
+scan hop on ``clk_fec`` and a path from a bank write data register to the
+data pin of its SRAM. The record names what limits each of the five worst
+paths by a rule on its start and end points, which is printed with it.
 
 Area and power
 --------------
@@ -520,27 +523,33 @@ test on the final netlist at the signed-off periods and counts the toggles
 of every pin, and the power follows from that activity at the typical corner
 with the extracted parasitics.
 
-.. list-table:: Area and power, ``records/area_power.txt``, run 020
+.. list-table:: Area, final database of run 023
    :header-rows: 1
 
    * - figure
      - value
-   * - standard-cell area, without fill
-     - 1,083,984.2 um2
+   * - standard-cell area, without fill and decap cells
+     - 1,116,443.9 um2
    * - macro area
      - 2,787,895.6 um2
    * - hold buffers (``sg13g2_dlygate4sd3_1``)
-     - 1,988, 32,463.2 um2 (3.0% of the cell area)
+     - 2,253, 36,790.6 um2 (3.3% of the cell area)
+
+.. list-table:: Power, sign-off report, run 023
+   :header-rows: 1
+
+   * - figure
+     - value
    * - power, typical corner, ``func``, 25.29 ms of ``workload``
-     - 16.30 mW
+     - 16.549 mW
    * - internal, switching, leakage
-     - 12.431, 3.844, 0.023 mW
+     - 12.578, 3.948, 0.024 mW
    * - clock network, sequential, combinational, macros
-     - 6.447, 9.482, 0.351, 0.018 mW
+     - 6.634, 9.535, 0.363, 0.018 mW
 
 Hold buffers are the instances named ``hold<N>`` by the timing repair and
 the hold ECO. The record checks their count against the repair logs of the
-clock tree, global routing and hold ECO stages (1,557, 314 and 117).
+clock tree stage, global routing and both rounds of the hold ECO.
 
 Hand-off views
 --------------
@@ -602,15 +611,21 @@ logs and the sign-off report, builds nothing and takes about 4 minutes.
 Open points
 -----------
 
-* The fast-corner hold slack is 20 ps, on the functional path from
-  ``dp_soft[15]_reg`` to ``u_vit_decoder.in_soft[15]_reg``.
-* The ``clk_fec`` register skew at the slow corner is 0.920 ns. One trunk
-  net, ``delaynet_43_clk_fec``, runs 797 um round the lower survivor memory
-  against the 185 um that placement estimated, and 159 registers of the
-  Viterbi traceback arrive about 0.4 ns late. The port registers stay within
-  0.208 ns of the mean, and sign-off allows 0.5 ns. The cause and a stopped
-  trial of a fix are recorded in the run record "Run 021: the late branch
-  behind the survivor memory (trial, stopped)".
+* In a simulation of the routed netlist, 8 of the 10 ``scan_out`` bits are
+  unknown after reset, because their chains end on registers without reset
+  (for example ``g_bank[2].u_tdi_bank.mem_wdata[2]_reg``) and in mission
+  mode the last register of a chain drives ``scan_out`` directly. The
+  chip's simulation must therefore not expect a known value on ``scan_out``
+  while ``test_mode`` is 0. ``check-four-state`` fails for this reason and
+  is listed in ``signoff/pending``, so release 1.4 is not signed off. The
+  fix must end every chain on a register that its domain's reset clears,
+  and it needs a new layout from the scan stage on.
+* The ``clk_fec`` register skew at the slow corner is 0.881 ns. The port
+  registers stay within 0.215 ns of the mean (0.117 ns on ``clk_demod`` and
+  0.287 ns on ``ring_clk``), and sign-off allows 0.5 ns (1.5 ns on
+  ``ring_clk``). A trial fix of a late trunk branch round the lower survivor
+  memory is recorded in the run record "Run 021: the late branch behind the
+  survivor memory (trial, stopped)" and is not in the flow.
 * The drop is static, at the average power of one bench run. Dynamic drop
   is not analysed.
 * The SRAMs add 0.018 mW by the kit's Liberty, which looks low for nine
