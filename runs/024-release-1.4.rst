@@ -22,7 +22,9 @@ Sign-off
    PASS  lvs          13 of 13 items passed, 2327 s
    PASS  mutants      2 of 2 items passed, 3150 s
    PASS  rtl          6 of 6 items passed, 3339 s
-   (every other check of the command passed; drc still running)
+   (28 checks passed: rebuilt lock design size structure equiv antenna placement bench grid
+    crossings parasitics electrical slack corners coverage constrained clocks sdc exceptions
+    power routing gatesim macros ir lvs mutants rtl; drc still running after 90 min)
 
 .. code-block:: text
 
