@@ -3,7 +3,8 @@ Run 024: release 1.4 sign-off
 
 Run 024 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` in the project's
 tree on run 023's build, whose stage inputs are those of commit e7074f4, from
-15:44. Its DRC was still running when this record was committed. It ran the sign-off command and then the project's checks.
+15:44 to 17:45. The sign-off command gave SIGNOFF PASS with 30 checks, and
+its DRC took 7,204 s. It ran the sign-off command and then the project's checks.
 A rebuild of commit e7074f4 in a clean clone with an empty build folder was
 started at 14:37 and stopped at 15:43 in the route stage, because it could not
 have finished with its sign-off within the session, so release 1.4 has not
@@ -22,9 +23,9 @@ Sign-off
    PASS  lvs          13 of 13 items passed, 2327 s
    PASS  mutants      2 of 2 items passed, 3150 s
    PASS  rtl          6 of 6 items passed, 3339 s
-   (28 checks passed: rebuilt lock design size structure equiv antenna placement bench grid
-    crossings parasitics electrical slack corners coverage constrained clocks sdc exceptions
-    power routing gatesim macros ir lvs mutants rtl; drc still running after 90 min)
+   PASS  drc          3 of 3 items passed, 7204 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS baguala_fec: 30 passed; not applicable: frozen, levels, faults, record
 
 .. code-block:: text
 
@@ -33,7 +34,7 @@ Sign-off
    clocks pass port_skew/func/slow_1p08V_125C/clk_demod | 0.11704 ns (at most 0.5), u_sb_fifo.in_word[35]_reg/CLK at 1.504, mean 1.387; 0 of 46 port registers over
    clocks pass slew/func/typ_1p20V_25C | 78.687 ps (at most 150), u_sb_fifo.g_entry[10].word[9]_reg/CLK; 0 of 9250 pins over
 
-The project's checks, run on the same build beside the command, while its DRC ran:
+The project's checks, run on the same build beside the command while its DRC ran (``make signoff`` runs them again after the command):
 
 .. code-block:: text
 

@@ -36,4 +36,4 @@ run,date,rtl,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utiliz
 021-late-branch-trial,2026-12-27,37dadb1,7_3_eco,clk_fec,0.564,0.000,0.050,0,n/a,n/a,n/a,trial from run 019's clock tree stage: tree cells sized again on global-route parasitics (11 raised; five tries inside the global routing stage stopped with EST-0104; a session of its own served); clk_fec register skew 0.623 ns on the route stage's extraction (0.921); the ECO stopped with 1 trunk breaking the antenna rule (clock_group_80); not in the flow
 022-best-state-timing,2026-12-27,c8e277b,5_place,clk_fec,-5.179,-84.240,-0.682,n/a,n/a,n/a,n/a,first RTL with the best-state traceback start: the one-cycle best-state tree arrived at 15.83 ns against 10.65 ns (33 failing endpoints); stopped in the clock tree stage; the tree got a register after every second level
 023-release-1.4-views,2026-12-27,e7074f4,6_final,clk_fec,0.072,0.000,0.050,0,n/a,n/a,n/a,make views in the project's tree from an empty build folder; the ECO stopped once on an antenna and left one fast hold miss (-0.010 ns) twice; the ECO's antenna rounds and second round with direct delay cells followed; its Liberty views went into views/; sign-off's slack clocks and power alone: pass; power 16.55 mW; clk_fec port skew 0.287 ns
-024-release-1.4,2026-12-27,e7074f4,6_final,clk_fec,0.072,0.000,0.050,0,n/a,n/a,0.522,release 1.4 sign-off: make signoff in the project's tree on run 023's build; power 16.55 mW (clock network 6.634 mW); clk_fec port skew 0.215 ns; register skew 0.881 ns; check-four-state fails on the routed netlist (scan_out[8:1] unknown after reset); a clean-clone rebuild was identical through the trunk stage and was stopped in the route stage
+024-release-1.4,2026-12-27,e7074f4,6_final,clk_fec,0.072,0.000,0.050,0,0,n/a,0.522,release 1.4 sign-off: make signoff in the project's tree on run 023's build; SIGNOFF PASS with 30 checks; power 16.55 mW (clock network 6.634 mW); clk_fec port skew 0.215 ns; register skew 0.881 ns; check-four-state fails on the routed netlist (scan_out[8:1] unknown after reset); a clean-clone rebuild was identical through the trunk stage and was stopped in the route stage
