@@ -34,7 +34,7 @@ Sign-off
    clocks pass port_skew/func/slow_1p08V_125C/clk_demod | 0.11704 ns (at most 0.5), u_sb_fifo.in_word[35]_reg/CLK at 1.504, mean 1.387; 0 of 46 port registers over
    clocks pass slew/func/typ_1p20V_25C | 78.687 ps (at most 150), u_sb_fifo.g_entry[10].word[9]_reg/CLK; 0 of 9250 pins over
 
-The project's checks, run on the same build beside the command while its DRC ran (``make signoff`` runs them again after the command):
+The project's checks, run by ``make signoff`` after the command (a run of them beside the command's DRC gave the same results):
 
 .. code-block:: text
 
@@ -42,12 +42,13 @@ The project's checks, run on the same build beside the command while its DRC ran
    check-trunks: pass
    check-tm2: pass
    check-util-l: pass
-   check-four-state: FAIL (routed netlist)
+   check-four-state: FAIL, see build/baguala_fec/logs/check-four-state.log
    check-scan-flush: pass
    check-derate: pass
    check-floorplan: pass
    check-abstract: pass
    check-views-sdc: pass
+   make signoff: failed: check-four-state
 
    clock_slew: PASS corner slow mode func: worst 0.271 ns of 0.600 ns over 16360 pins
    trunk_report: PASS 1086 trunk nets
